@@ -1,0 +1,22 @@
+module sram_256x32 (
+  input  logic         clk,
+  input  logic         read,
+  input  logic         write,
+  input  logic [7:0]   address,
+  input  logic [31:0]  write_data,
+  output logic [31:0]  read_data
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (read | write),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+  // single port: a table write never meets a read
+  read_write_apart : assert property (@(posedge clk) !(read === 1'b1 && write === 1'b1));
+
+endmodule
