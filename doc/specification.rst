@@ -1,0 +1,152 @@
+smd_slice specification
+=======================
+
+smd_slice is one of the 24 slices of a 130 GBd dual-polarization coherent DSP. On transmit it maps the FEC's data bits onto 4D symbols with shell-mapped probabilistic shaping. On receive it demaps equalized samples to max-log LLRs for the FEC, and rebuilds the data bits from the FEC's decoded labels. Each direction carries four 4D symbols per cycle, which is one 16-symbol shell frame every four cycles, at 1.41 GHz (709 ps). The block is a flat hard macro on ASAP7 with 16 SRAM macros. The ports, frame layouts, arithmetic, configuration packets and reset behaviour are given in the smd_slice interface document, which this specification does not repeat.
+
+The block also carries the neighboring FEC slice's 512-bit codeword bus and its valid from the west edge to the east edge, through two register stages on the block's clock.
+
+Units
+-----
+
+The parameter ``LANES`` sets the number of shell engines, inverse engines and lanes of each kind, and so the SRAM count (four per lane). Only ``LANES = 4`` is built. Four lanes take one frame every four cycles with the two-context engines described below, and the port widths of the interface document follow from it. Other values would need a different number of engine contexts and a beat gearbox, and are not supported.
+
+============== ====== ====================================================== ==================
+unit           copies function                                               SRAM
+============== ====== ====================================================== ==================
+tx_frame_in    1      frame store of 12 frames, assembly, kinds, dispatch
+shell_engine   4      ring recursion, two frame contexts, result registers   fakeram_256x128
+tx_symbol_out  1      frame order, beat issue, four-beat skid
+symbol_lane    4      forward codebook read, label register                  fakeram7_256x32
+config_ctrl    1      packet decode, drain, table writes, priors, LLR shift
+label_in       1      label beats, frame assembly, dispatch
+inverse_lane   4      inverse codebook read                                  fakeram7_256x32
+inverse_engine 4      shell index rebuild, weight and index checks           fakeram_256x128
+rx_bits_out    1      frame order and output
+demap_lane     4      seven-stage demapper
+llr_out        1      output skid and stall
+pass_through   1      two register stages of the codeword bus
+reset_ctrl     1      reset registers and distribution
+============== ====== ====================================================== ==================
+
+SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address.
+
+Transmit
+--------
+
+Frame store and dispatch
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+tx_frame_in registers each ``fec_tx`` beat and writes it into a store of 12 frame entries. An entry is taken at beat 0 and freed once the last beat of the frame has been issued to the symbol lanes, or once a configuration or reserved packet has been handled. ``fec_tx_ready`` depends only on free entries, never on the state of an engine.
+
+Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
+
+A first beat that arrives while beat 1, 2 or 3 is due discards the open frame. If that frame was already dispatched, its context is cleared and the round robin position does not move, so the replacement frame goes to the same context. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
+
+Shell recursion
+^^^^^^^^^^^^^^^
+
+Each engine owns a 256x128 count table and runs two contexts on alternate cycles: context A decides on even cycles and context B on odd cycles. A decision reads the word that the context's previous decision requested, compares the 27-bit remaining index against ``C0``, ``C1`` and ``C2``, selects the ring and the reduced index, and issues the read of ``T[p + 1][w - r]``. The read data is registered in the cycle after the read. One decision therefore takes two cycles, and a frame's 16 decisions take 31 cycles from the first to the last.
+
+The first decision of a frame uses the engine's root word, a register copy of ``T[0][14]``. Each engine reads that word again after reset and after every count-table write, and no frame is dispatched until every engine has it registered (design review L1). ``fec_tx_ready`` itself follows only the store's space, so frames can still be buffered meanwhile.
+
+The recursion path runs from the read register through three parallel 27-bit subtractions, the ring select, the next address and the context registers, into the SRAM address pins, in one cycle. It is the block's critical path. The specification requires 15 ps of setup slack on it after routing, so that late ECOs have room.
+
+Fixed release
+^^^^^^^^^^^^^
+
+Frames arrive every four cycles at full rate, so the two frames of one engine arrive 16 cycles apart on the same cycle parity, and one of them waits one cycle for its context's slot. The result of a frame that did not wait is held one extra cycle, so every frame is released exactly 33 cycles after its dispatch. The symbol stream then keeps the input's spacing, with no gaps in sustained traffic.
+
+A result register holds the 16 rings of each context until beat 3 of the frame has been issued. A context can take a new frame in the cycle of its last decision. If its result register is still occupied when the last decision of the next frame comes, which only output backpressure can cause, the decision waits for the context's next slot.
+
+Symbol output
+^^^^^^^^^^^^^
+
+tx_symbol_out follows the frame order over the eight result registers and issues one beat per cycle of the head frame once it is released. Lane ``j`` reads its forward codebook at ``{ring, index}`` of symbol ``4k + j``, and registers the 12-bit label into a four-beat skid one cycle later. ``dsp_symbol`` is driven by the skid's head register. A beat is issued only when the skid has room for it, counting the beats in flight.
+
+Transmit latency
+^^^^^^^^^^^^^^^^
+
+Cycles count from the handshake of beat 0 in cycle ``t``, with ``dsp_symbol_ready`` high.
+
+=================================================== ==============
+step                                                cycle
+=================================================== ==============
+beat 0 registered, frame dispatched                 t + 1
+first decision (context slot free, or one later)    t + 2 or t + 3
+last decision                                       t + 32 or t + 33
+beat 0 issued to the lanes                          t + 34
+beat 0 on ``dsp_symbol``                            t + 36
+beat 3 on ``dsp_symbol``                            t + 39
+=================================================== ==============
+
+Beat 3 enters at ``t + 3``, so the latency is 36 cycles for every frame, 3 under the limit of 39.
+
+Receive
+-------
+
+Demapper
+^^^^^^^^
+
+Each demap_lane takes one symbol per cycle through seven register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, two stages of minimum trees (eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
+
+Metric widths follow from the level spacing. The second level is at most 88 LSB from the sample (sample -128, second level -40), so a squared distance is at most 7,744 and a candidate's four distances at most 30,976. With a 12-bit prior the metric fits in 16 bits, and the LLR difference in 17 signed bits.
+
+Inverse mapping
+^^^^^^^^^^^^^^^
+
+label_in splits each label beat into the four inverse lanes' codebook reads, assembles the 16 symbols of a frame, and dispatches whole frames to the four inverse engines in round robin order. An engine makes 16 reads, one per cycle, and accumulates the index. The weights are known from the rings in advance, so its reads need no feedback, and from the first position whose ring exceeds the remaining weight the weight is held at zero, so that every read stays inside the table (design review L5). rx_bits_out emits frames in order.
+
+Configuration
+-------------
+
+A configuration packet waits at the head of the transmit frame store until every earlier data frame has left it. config_ctrl then lowers only the receive input that feeds the readers of the target: ``fec_label_ready`` at the next label frame boundary for the count table and the inverse codebooks, and ``dsp_sample_ready`` at once for the priors and the LLR shift. The other receive stream keeps running, since an FEC decoder may need one to make progress on the other. Once every reader of the target is empty, config_ctrl writes every copy in one cycle and reopens the port. After a count-table write the engines read their root word again before the next dispatch. The order of a packet against traffic is given in the interface document, section Configuration packets.
+
+Reset
+-----
+
+``rst_n`` is registered once at the south edge and then again in one register for each unit, so the whole block enters reset two cycles after ``rst_n`` is sampled low. Every ready and valid output is ANDed with its unit's reset register, so no port accepts a transfer while the logic behind it is in reset. One sampled low level is enough to clear every pipeline, because every state register is reset synchronously in one cycle. The minimum reset length is therefore one cycle. SRAM contents are kept. pass_through is not reset.
+
+Scan and test
+-------------
+
+The block has full scan in 16 chains balanced within one flip-flop, stitched by placement. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
+
+Timing budget
+-------------
+
+================================================ ==========================================
+path                                             budget
+================================================ ==========================================
+period at SS, 0.63 V, 100 C                      709 ps, setup uncertainty 21 ps, hold 8 ps
+derates                                          5% on cells and nets, 10% on SRAM instances
+SRAM clock to ``rd_out`` (typical view, +10%)    240 ps
+north port to or from its register               709 - 285 - 21 = 403 ps
+south port to or from its register               709 - 320 - 21 = 368 ps
+pass-through port to or from its stage           709 - 390 - 21 = 298 ps
+================================================ ==========================================
+
+The SRAM figures rest on the kit's typical-only SRAM views and are estimates. No timing exception is planned.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.5:1 with its long edges north and south, sized for 63% starting utilization. The utilization counts the standard cells with scan flip-flops and the 14,045 um2 of macros (eight 16.72 x 84 um count tables and eight 8.36 x 42 um codebooks) over the core.
+
+A 10 um band along the north edge holds the ``fec_*`` port registers. Under it the eight count tables form one row, 84 um tall, as four pairs. Each pair is shell engine ``e``'s table mirrored (MY) and inverse engine ``e``'s table (R0), with their pins facing a 16 um channel that holds both engines. Below each pair is lane column ``e``. Its two 42 um codebooks sit side by side in x: inverse lane ``e``'s under the channel against the SRAM row, and symbol lane ``e``'s against the south edge beside the ``dsp_symbol`` pins. demap_lane ``e`` fills the rest of the column. Macros are placed only as R0 or MY.
+
+The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views give about 3.9 mW per macro at full rate, more than the 1.4 mW and 0.5 mW that the requirement assumes, so the drop computed from them is conservative and is an estimate.
+
+Vt
+--
+
+LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the cells.
