@@ -1,0 +1,73 @@
+include tools/flow.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR ?= build/flow
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+OPENROAD ?= openroad
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_CORES := 8
+export RESULTS_DIR := $(FLOW_DIR)
+export REPORTS_DIR := $(FLOW_DIR)/reports
+export SDC_FILE := constraints/func.sdc
+
+LOG_DIR := $(FLOW_DIR)/logs
+STAMP_DIR := $(FLOW_DIR)/stamps
+
+.PHONY: synth floorplan place cts route gds clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(FLOW_DIR)/synth/smd_slice.v
+floorplan: $(FLOW_DIR)/floorplan/smd_slice.odb
+place: $(FLOW_DIR)/place/smd_slice.odb $(FLOW_DIR)/placed.png
+
+cts route gds:
+	@echo "make $@: this stage is not in the flow yet" >&2
+	@exit 1
+
+# stage inputs
+# A stage runs again only when the content of one of its inputs changes: its
+# stamp holds their hashes and is rewritten only when these differ.
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
+FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+PLACE_INPUTS := $(FLOW_DIR)/floorplan/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/reports.tcl
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/place: $(PLACE_INPUTS) FORCE
+	$(stamp)
+
+# each stage logs its output and its run time
+define run
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@echo "$(1): $(LOG_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(LOG_DIR)/$(1).log 2>&1 || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
+endef
+
+$(FLOW_DIR)/synth/smd_slice.v: $(STAMP_DIR)/synth
+	$(call run,synth,$(SYNTH_RUN) $(FLOW_DIR) $(RTL_FILES))
+
+$(FLOW_DIR)/floorplan/smd_slice.odb: $(STAMP_DIR)/floorplan
+	$(call run,floorplan,$(PNR_RUN) flow/floorplan.tcl)
+
+$(FLOW_DIR)/place/smd_slice.odb: $(STAMP_DIR)/place
+	$(call run,place,$(PNR_RUN) flow/place.tcl)
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/place/smd_slice.odb flow/picture.tcl
+	$(call run,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/smd_slice.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl)
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

@@ -1,0 +1,200 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(RESULTS_DIR)/synth/smd_slice.v
+link_design smd_slice
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# core size
+# flops count at the size of their scan twins, since scan.tcl swaps them below
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regsub {^DFFHQN(x[0-9]+_ASAP7_75t_S?L)$} [$master getName] {SDFH\1} twin]} {
+    set master [$db findMaster $twin]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.63
+set aspect 1.5
+set core_margin 1.08
+set row_height 0.27
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# die height from (aspect * H - 2m) * (H - 2m) = core, on a pitch of two rows
+set m $core_margin
+set die_height [expr {(($aspect + 1) * $m + sqrt(pow(($aspect + 1) * $m, 2) - $aspect * (4 * $m * $m - $core_target))) / $aspect}]
+set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {$aspect * $die_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um" \
+  $cell_area $macro_area $die_width $die_height]
+
+# macros by master and unit
+proc macro_of {master unit lane} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] getName] eq $master && [string match "$unit\\\[$lane\\\]*" $name]} {
+      return $inst
+    }
+  }
+  error "no $master in $unit $lane"
+}
+set table_width 16.72
+set table_height 84.0
+set codebook_width 8.36
+set codebook_height 42.0
+set channel 16.0
+set halo 1.08
+set column 6.0
+set north_band 10.0
+
+# macro origins snap to 0.432 um in x and 2.16 um in y, where the site,
+# row and M4/M5 track grids meet, so that the SRAM pins sit on tracks
+set grid_x 0.432
+set grid_y 2.16
+set table_y [expr {floor(($core_y1 - $north_band - $table_height) / $grid_y) * $grid_y}]
+set pair_width [expr {2 * $table_width + $channel}]
+set lanes 4
+set first_x [expr {$core_x0 + $column + $halo}]
+set last_x [expr {$core_x1 - $column - $halo - $pair_width}]
+set pair_step [expr {($last_x - $first_x) / ($lanes - 1)}]
+
+for {set e 0} {$e < $lanes} {incr e} {
+  set pair_x [expr {ceil(($first_x + $e * $pair_step) / $grid_x) * $grid_x}]
+  set inverse_x [expr {$pair_x + $table_width + $channel}]
+  set channel_middle [expr {$pair_x + $table_width + $channel / 2}]
+  set codebook_x [expr {round(($channel_middle - $codebook_width / 2) / $grid_x) * $grid_x}]
+
+  # engine e's table mirrored and inverse engine e's table upright, pins into the channel
+  place_macro -macro_name [[macro_of fakeram_256x128 g_shell $e] getName] \
+    -location [list $pair_x $table_y] -orientation MY -exact
+  place_macro -macro_name [[macro_of fakeram_256x128 g_inverse $e] getName] \
+    -location [list $inverse_x $table_y] -orientation R0 -exact
+
+  # inverse codebook under the channel against the row, pins west
+  place_macro -macro_name [[macro_of fakeram7_256x32 g_inverse $e] getName] \
+    -location [list $codebook_x [expr {$table_y - $codebook_height}]] -orientation R0 -exact
+
+  # forward codebook under the engine's table on the south edge, pins east
+  place_macro -macro_name [[macro_of fakeram7_256x32 g_symbol $e] getName] \
+    -location [list $pair_x $core_y0] -orientation MY -exact
+
+  lappend pair_spans [list $pair_x [expr {$inverse_x + $table_width}]]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# scan flops in place of plain ones before rows and grid
+source [file dirname [info script]]/scan.tcl
+scan_swap_flops
+
+# rows cut around the macros, taps
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+source [file dirname [info script]]/pdn.tcl
+
+# pins
+# Lane e's slices of the fec and dsp buses sit over its pair and column. The
+# codeword bus enters and leaves on M6 within the height of the SRAM row.
+set table_top [expr {$table_y + $table_height}]
+set_io_pin_constraint -pin_names [get_ports {pass_west_*}] -region [format "left:%.3f-%.3f" $table_y $table_top]
+set_io_pin_constraint -pin_names [get_ports {pass_east_*}] -region [format "right:%.3f-%.3f" $table_y $table_top]
+for {set e 0} {$e < $lanes} {incr e} {
+  lassign [lindex $pair_spans $e] span_x0 span_x1
+  set north {}
+  set south {}
+  for {set bit [expr {12 * $e}]} {$bit < 12 * ($e + 1)} {incr bit} {
+    lappend north fec_tx_bits\[$bit\] fec_label\[$bit\] fec_rx_bits\[$bit\]
+    lappend south dsp_symbol\[$bit\]
+  }
+  for {set bit [expr {72 * $e}]} {$bit < 72 * ($e + 1)} {incr bit} {
+    lappend north fec_llr\[$bit\]
+  }
+  for {set bit [expr {32 * $e}]} {$bit < 32 * ($e + 1)} {incr bit} {
+    lappend south dsp_sample\[$bit\]
+  }
+  set_io_pin_constraint -pin_names [get_ports $north] -region [format "top:%.3f-%.3f" $span_x0 $span_x1]
+  set_io_pin_constraint -pin_names [get_ports $south] -region [format "bottom:%.3f-%.3f" $span_x0 $span_x1]
+}
+
+# handshakes in the middle of their edges, the clock in the middle of the
+# south edge with reset and scan beside it
+set middle [expr {$die_width / 2}]
+set controls {fec_tx_first fec_tx_valid fec_tx_ready fec_label_first fec_label_valid fec_label_ready
+  fec_rx_first fec_rx_valid fec_rx_ready fec_llr_valid fec_llr_ready}
+set_io_pin_constraint -pin_names [get_ports $controls] \
+  -region [format "top:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
+place_pin -pin_name clk -layer M5 -location [list $middle 0.1] -pin_size {0.024 0.2}
+set controls {dsp_sample_valid dsp_sample_ready dsp_symbol_valid dsp_symbol_ready rst_n scan_enable scan_in[*] scan_out[*]}
+set_io_pin_constraint -pin_names [get_ports $controls] \
+  -region [format "bottom:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
+place_pins -hor_layers M6 -ver_layers {M5 M7} -corner_avoidance 2
+
+# codeword stages in their edge columns
+# the regions are inclusive, so repair buffers on these nets may join them
+proc column_region {name x0 y0 x1 y1 cells} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $region setRegionType INCLUSIVE
+  foreach cell $cells {
+    if {[get_full_name $cell] ne ""} {
+      $region addInst [$block findInst [get_full_name $cell]]
+    }
+  }
+  puts "floorplan: [llength [$region getRegionInsts]] cells in $name"
+}
+
+# one strong driver for each bit that crosses the die
+# The run between the columns is about 230 um of M6 over the SRAM row. It takes
+# no repeaters, which would need the SRAM pins' M4 and M5 tracks, so its nets
+# are kept from repair.
+set stage_one [get_fanout -from [get_ports {pass_west_data*}] -endpoints_only -only_cells]
+set bus_drivers {}
+foreach flop $stage_one {
+  foreach cell [get_fanout -from [get_pins -of_objects $flop -filter "direction == output"] -levels 1 -only_cells] {
+    if {[string match INV* [get_property $cell ref_name]]} {
+      replace_cell $cell INVx8_ASAP7_75t_L
+      set_dont_touch $cell
+      set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend bus_drivers $cell
+    }
+  }
+}
+if {[llength $bus_drivers] != [llength $stage_one]} {
+  error "floorplan: [llength $bus_drivers] bus drivers for [llength $stage_one] stage one registers"
+}
+
+column_region pass_west $core_x0 $table_y [expr {$core_x0 + $column}] $table_top \
+  [concat [get_fanout -from [get_ports {pass_west_*}] -only_cells] $bus_drivers]
+column_region pass_east [expr {$core_x1 - $column}] $table_y $core_x1 $table_top \
+  [get_fanin -to [get_ports {pass_east_*}] -only_cells]
+
+file mkdir $::env(RESULTS_DIR)/floorplan
+write_db $::env(RESULTS_DIR)/floorplan/smd_slice.odb
+write_def $::env(RESULTS_DIR)/floorplan/smd_slice.def
