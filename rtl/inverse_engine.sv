@@ -188,6 +188,6 @@ module inverse_engine (
 
   assign result = {index[25:0], 4'd0, !index_over & index[26], index_over};
 
-  start_when_ready : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start & !ready));
+  start_when_ready : assert property (@(posedge clk) (reset !== 1'b0) || (!(start & !ready)));
 
 endmodule

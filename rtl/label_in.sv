@@ -274,8 +274,8 @@ module label_in (
 
   assign label_idle = !ready_q & !beat_valid & !lookup_pending & !symbol_valid & (used == 4'd0);
 
-  results_in_order : assert property (@(posedge clk) disable iff (reset !== 1'b0) !result_write | (engine_done == 4'(1 << result_entry[1:0])));
-  store_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start & (used == 4'(ENTRIES))));
-  taken_when_valid : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(frame_taken & !frame_valid));
+  results_in_order : assert property (@(posedge clk) (reset !== 1'b0) || (!result_write | (engine_done == 4'(1 << result_entry[1:0]))));
+  store_never_overflows : assert property (@(posedge clk) (reset !== 1'b0) || (!(start & (used == 4'(ENTRIES)))));
+  taken_when_valid : assert property (@(posedge clk) (reset !== 1'b0) || (!(frame_taken & !frame_valid)));
 
 endmodule

@@ -115,8 +115,8 @@ module llr_out #(
   assign fec_llr_valid = head_valid & !reset;
   assign demap_idle = !ready_q & !(|lane_busy);
 
-  ready_only_when_running : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(ready_q & stall_q));
-  lanes_together : assert property (@(posedge clk) disable iff (reset !== 1'b0) (&lane_valid) == (|lane_valid));
-  skid_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push & spare_valid & !pop));
+  ready_only_when_running : assert property (@(posedge clk) (reset !== 1'b0) || (!(ready_q & stall_q)));
+  lanes_together : assert property (@(posedge clk) (reset !== 1'b0) || ((&lane_valid) == (|lane_valid)));
+  skid_never_overflows : assert property (@(posedge clk) (reset !== 1'b0) || (!(push & spare_valid & !pop)));
 
 endmodule

@@ -47,7 +47,14 @@ module rx_bits_out (
 
   always_ff @(posedge bits_clk) begin
     bits_q <= frame[48 * beat +: 48];
-    first_q <= beat == 2'd0;
+  end
+
+  // the first-beat flag is a control output, so it is reset
+  always_ff @(posedge clk) begin
+    if (reset)
+      first_q <= 1'b0;
+    else if (load)
+      first_q <= beat == 2'd0;
   end
 
   assign fec_rx_bits = bits_q;

@@ -361,7 +361,7 @@ module shell_engine (
 
   assign idle = !(|context_busy) & !(|result_valid) & !root_pending & !root_capture;
 
-  dispatch_when_free : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(|(dispatch & ~available)));
-  root_read_alone : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(root_issue & decision_read));
+  dispatch_when_free : assert property (@(posedge clk) (reset !== 1'b0) || (!(|(dispatch & ~available))));
+  root_read_alone : assert property (@(posedge clk) (reset !== 1'b0) || (!(root_issue & decision_read)));
 
 endmodule

@@ -268,7 +268,7 @@ module tx_frame_in (
     end
   end
 
-  store_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(start & (stored == 4'(ENTRIES))));
-  packets_leave_in_order : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(consume & (next_dispatch != head)));
+  store_never_overflows : assert property (@(posedge clk) (reset !== 1'b0) || (!(start & (stored == 4'(ENTRIES)))));
+  packets_leave_in_order : assert property (@(posedge clk) (reset !== 1'b0) || (!(consume & (next_dispatch != head))));
 
 endmodule

@@ -137,6 +137,6 @@ module tx_symbol_out (
   assign dsp_symbol = skid[0];
   assign dsp_symbol_valid = head_valid & !reset;
 
-  skid_never_overflows : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(in_flight & !pop & (held == 3'd4)));
+  skid_never_overflows : assert property (@(posedge clk) (reset !== 1'b0) || (!(in_flight & !pop & (held == 3'd4))));
 
 endmodule
