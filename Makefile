@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tools/checks.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow

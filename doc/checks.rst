@@ -1,0 +1,108 @@
+smd_slice project checks
+========================
+
+smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Six short checks of the project's own hold the layout, the netlists and the reset behaviour to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset and Scan). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
+
+The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails.
+
+================= ======================================== ===========================================
+target            script                                   default input
+================= ======================================== ===========================================
+check-floorplan   ``checks/floorplan_check.py``            routed DEF if there is one, else placed DEF,
+                                                           and the floorplan DEF
+check-scan        ``checks/write_netlist.tcl``,            netlist written from that DEF
+                  ``checks/scan_check.py``
+check-scan-shift  ``checks/scan_shift_tb.sv``              the same netlist and its chain list
+check-xreset      ``checks/xreset_tb.sv``                  RTL, then the synthesized netlist
+check-slvt        ``checks/slvt_share.tcl``                routed or placed DEF
+check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF, SPEF of the routed one
+================= ======================================== ===========================================
+
+The inputs can be given on make's command line:
+
+===================== ==================================================================
+variable              default
+===================== ==================================================================
+CHECK_DEF             ``build/flow/route/smd_slice.def``, else ``build/flow/place/smd_slice.def``
+CHECK_FLOORPLAN_DEF   ``build/flow/floorplan/smd_slice.def``
+CHECK_SPEF            ``build/flow/route/smd_slice.spef`` when it exists
+CHECK_SYNTH           ``build/flow/synth/smd_slice.v`` (empty for the RTL alone)
+CHECK_CASES           ``tests/cases/workload``
+CHECK_RESET_CYCLES    ``1 6``
+===================== ==================================================================
+
+The layout scripts run in OpenROAD and source the flow's ``flow/setup.tcl``, so they read the same libraries, wire values and corners as the flow. OpenROAD refuses ``set_wire_rc`` and ``set_dont_use`` before a design is linked, so ``checks/read_layout.tcl`` holds those calls and makes them once the DEF is read. The simulations run in four states from an unknown start, with the kit's standard-cell models and their timing left out. The kit gives RVT models only, so ``checks/cell_models.py`` writes a copy under ``build/checks/cells`` in which every model also stands under its LVT and SLVT name.
+
+Floorplan
+---------
+
+``make check-floorplan`` reads the placed or routed DEF, the floorplan DEF, the kit's LEF views and the macro halo (``set halo`` in ``flow/floorplan.tcl``, or ``--halo``). It holds the layout to these targets:
+
+=============================== ===============================================================
+item                            target
+=============================== ===============================================================
+outline                         aspect ratio 1.5 within 1 %, wider than tall
+utilization at floorplan        63 % within 2 points
+macros                          16, placed, inside the core, none overlapping, N (R0) or FN (MY)
+keep-out                        no standard cell, tap included, within the halo of a macro
+SRAM row                        the eight count tables at one height, at least 10 um below the
+                                core's north edge
+engine pair ``e``               shell table FN to the west of inverse table N, channel between
+                                them at least 16 um and under 16.5 um wide
+lane column ``e``               inverse codebook under the channel against the row, forward
+                                codebook on the core's south edge, side by side in x
+pin sides                       ``fec_*`` north, ``dsp_*``, ``clk``, ``rst_n`` and ``scan_*``
+                                south, ``pass_west_*`` west, ``pass_east_*`` east
+codeword bus pins               M6, within the height of the SRAM row
+layers                          no pin and no wire of a signal or clock net above the top
+                                routing layer of the limits (M7), and no ``set_routing_layers
+                                -signal`` in ``flow/`` that reaches above it
+=============================== ===============================================================
+
+The utilization counts standard cells (tie cells included, taps and fill left out) and macros over the core, which is the bounding box of the rows. The PASS line says whether the DEF has routing and whether the flow sets its signal layers yet. The overlap of standard cells among themselves is left to the placer's own legality check.
+
+It was seen to fail on copies of the placed DEF under ``build/checks/bad``: an inverse count table turned to S and moved 1 um west (orientation, the channel of 14.9 um, 770 cells in its halo), an inverter moved into a table, ``fec_tx_valid`` moved to the west edge, ``pass_west_data[3]`` moved below the SRAM row, an M8 segment with a VIA78 added to a net, the die cut to 200 um wide (aspect ratio 1.286), and the top rows removed from the floorplan DEF (utilization 69.4 %). A copy of ``flow/`` with ``set_routing_layers -signal M2-M9`` failed too, and a missing DEF fails with the file's name.
+
+Scan chains
+-----------
+
+``make check-scan`` writes the netlist of the layout with OpenROAD (under ``build/checks/netlists``, named after the DEF's path) and traces each chain from ``scan_in[i]`` through buffers and inverters to the next scan input, until it reaches a scan output. It fails when:
+
+- a chain forks, breaks, loops or ends at another chain's ``scan_out``,
+- there are not 16 chains, or their lengths differ by more than one flip-flop,
+- a flip-flop has no scan twin or is on no chain,
+- the SE pin of a clock gate or of a scan flip-flop is not driven from ``scan_enable`` through buffers and an even number of inverters.
+
+No flip-flop is kept out of the chains. The SRAMs are macros and are not traced. The check writes each chain's length and inversion (flip-flops and inverters along it, taken modulo 2) beside the netlist, as plusargs of the shift simulation.
+
+It was seen to fail on edited copies of the netlist: one flip-flop's SI moved to skip the flip-flop before it (a fork, then 783 flip-flops on no chain), and a clock gate's SE tied to ``rst_n`` with one scan flip-flop turned into DFFHQNx1.
+
+Scan shift
+----------
+
+``make check-scan-shift`` simulates the layout's netlist from an unknown state with ``scan_enable`` high and the functional inputs idle. Each ``scan_in[i]`` takes three parts, each 16 bits longer than the longest chain: ``0011`` repeated, a pseudo-random stream seeded by the chain's number, and ``1100`` repeated. The random part shows a chain that is shorter, longer or crossed with another, which the periodic parts alone would not. Once the chain has filled, every bit on ``scan_out[i]`` must equal the bit that entered its length of cycles before, inverted when the chain inverts. The SRAMs are replaced by models whose read data stays unknown, since no chain passes through them.
+
+It was seen to fail on the netlist with the skipped flip-flop, run with the chain lengths of the good netlist: chain 3 gave 988 mismatches.
+
+Reset in four states
+--------------------
+
+``make check-xreset`` simulates the RTL and then the synthesized netlist, each from an unknown state, with ``rst_n`` unknown for three cycles and then low for one cycle and, in a second run, for six. The inputs are idle and known, every ready input is high, and the codeword bus carries a valid word in two cycles of three. From cycle ``n + 2`` every ready and valid output and ``pass_east_valid`` must be known in every cycle, and every ready and valid output low until cycle ``m + 1`` (smd_slice interface, section Reset). ``fec_rx_first`` comes from a plain register, which the units' reset registers clear at the end of cycle ``n + 2``, so it must be known from cycle ``n + 3``.
+
+After 300 idle cycles the run sends the table packets and the first data frame of the workload case (3,020 beats), one label frame once that frame's symbols are out, and one sample beat. The SRAMs start unknown and use the project's own models, so this is the table load followed by a first frame of design review finding O1. The four ``dsp_symbol`` beats, the four ``fec_rx`` beats and the first ``fec_llr`` beat must equal the case's expected beats, which the reference model wrote. The run ends 100 cycles after the last of them.
+
+It was seen to fail on ``fec_rx_first``, which ``rx_bits_out`` does not reset, so that it is unknown from reset to the first received frame, on the RTL and on the netlist. With a copy of ``rx_bits_out`` under ``build/checks/patched`` that resets it, the six-cycle run passed, and it failed again with one expected symbol bit changed in a copy of the cases. The design's own assertions also run on the RTL, and after the one-cycle reset several of them fired at the edge at which the units leave reset, because ``disable iff`` reads the reset register's new value while the property reads the state sampled before it was cleared.
+
+SLVT share
+----------
+
+``make check-slvt`` counts the standard cells of the placed or routed DEF by threshold flavor, from the suffix of each cell's name (``_SL``, ``_L``, ``_R``). Taps, fill, decaps, end caps and macros are left out, and tie cells are counted. The SLVT share of that count must be at most 25 % (specification, section Vt). The share of their area is printed beside it.
+
+It was seen to fail on a copy of the placed DEF in which every LVT logic gate, inverter and buffer was given its SLVT twin (72.4 %).
+
+Recursion slack
+---------------
+
+``make check-recursion`` reports setup slack at SS on the shell recursion alone, from every ``operand_*`` register of the four shell engines (the operand and read registers) to the count table's ``addr_in`` and ``ce_in`` pins, the D pins of the context registers and the enable pins of the context clock gates, under ``constraints/func.sdc``. The worst slack must be at least 15 ps (specification, section Shell recursion). On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every group of end points must match at least one pin, so a renamed register fails the check instead of leaving it out.
+
+It was seen to fail on a copy of the placed DEF in which shell engine 1's table was moved to the south-east corner (-14.8 ps), and on a DEF path that does not exist.
