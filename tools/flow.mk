@@ -9,3 +9,9 @@ PNR_RUN = $(PNR) -exit
 
 # a new tool version runs every stage again
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
+
+# cell count of each unit, from a synthesis that keeps the module boundaries
+unit-cells:
+	@mkdir -p build/units
+	KEEP_UNITS=1 REPORTS_DIR=build/units $(SYNTH_RUN) build/units $(RTL_FILES) > build/units/synth.log 2>&1
+	@grep -E "^(cells|registers|area|worst)" build/units/synth_results.txt

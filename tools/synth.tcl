@@ -35,6 +35,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top smd_slice $rtl_files
+
+# a run for the size of each unit keeps the module boundaries
+if {[info exists env(KEEP_UNITS)]} {
+  set_keep_hierarchy -all
+}
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
 synthesize -effort high
@@ -44,5 +49,8 @@ file mkdir $result_dir/synth
 write_netlist $result_dir/synth/smd_slice.v
 report_results > $report_dir/synth_results.txt
 report_cell_usage -flat > $report_dir/synth_cells.txt
+if {[info exists env(KEEP_UNITS)]} {
+  report_cell_usage > $report_dir/synth_units.txt
+}
 report_estimate > $report_dir/synth_estimate.txt
 report_checks -path_count 10 > $report_dir/synth_paths.txt
