@@ -1,0 +1,13 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is at SS (setup) and FF (hold) in ps, area is the standard-cell area in um2 without macros, and the record names the file that explains what the run decided.
+
+===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
+run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     record
+===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
+01    b6faf4b synthesis -333.6    n/a       n/a      n/a       n/a     6,910    01_size.rst
+02    bb092ab placement +30.9     0         n/a      n/a       n/a     8,926    02_placement.rst
+===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
+
+The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement.
