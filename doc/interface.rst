@@ -107,7 +107,7 @@ Shell mapping
 
 A frame's 16 rings ``r_0`` to ``r_15`` have a total weight of at most 14. The count table ``T[p][w]`` has one 128-bit word for each position ``p`` (0 to 15) and remaining weight ``w`` (0 to 14), at address ``16 p + w``. Its fields are ``C0`` (bits 31:0), ``C1`` (63:32), ``C2`` (95:64) and the total ``C3`` (127:96). ``Ci`` is the number of valid ring sequences for positions ``p`` to 15 whose ring at ``p`` is at most ``i``, given the remaining weight ``w``. The default table gives ``T[0][14]`` = 34,163,200, 53,613,440, 64,049,115 and 69,302,795.
 
-The fields of every word are non-decreasing (``C0 <= C1 <= C2 <= C3``), as counts are, and ``C3`` of ``T[0][14]`` is at least 2^26. The mapper keeps the remaining index in 26 bits, which is exact under that rule. A loaded table that breaks it gives undefined rings.
+The fields of every word are non-decreasing (``C0 <= C1 <= C2 <= C3``), as counts are, and ``C3`` of ``T[0][14]`` is at least 2^26. Every field is below 2^27, which holds for any table of counts, since all valid sequences number 69,302,795. The mapper keeps the remaining index in 26 bits and the inverse engines keep 27 bits of each field and of the sum, which is exact under these rules. A loaded table that breaks them gives undefined rings and indices.
 
 Mapping starts with the index ``I`` = the frame's shell index and ``w = 14``. At each position ``p`` from 0 to 15:
 

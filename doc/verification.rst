@@ -52,11 +52,15 @@ The testbench checks the following in every cycle after the first reset has acte
 
 - Each output transfer matches the next expected beat of its stream, in order, with no missing and no extra beats at the end.
 - An output's valid stays high with its data unchanged until the transfer, and its data holds while valid is low.
-- Every ready and valid output is low from cycle ``n + 2`` to cycle ``m + 1`` of each reset. ``fec_label_ready`` is high at ``m + 3``, and so is ``dsp_sample_ready`` when ``fec_llr_ready`` was high for the two cycles before. ``fec_tx_ready`` is high at ``m + 5``.
+- Every ready and valid output is low from cycle ``n + 2`` to cycle ``m + 1`` of each reset. ``fec_label_ready`` is high at ``m + 3``, and so is ``dsp_sample_ready`` when ``fec_llr_ready`` was high for the two cycles before. ``fec_tx_ready`` is high at ``m + 5``. No ready rises earlier: the two receive readies are low at ``m + 2``, and ``fec_tx_ready`` is low from ``m + 2`` to ``m + 4``.
+- A data frame whose beat 3 is marked in the cases has a transmit latency of exactly 36 cycles. The workload run marks every frame.
+- An input beat marked in the cases is taken in every cycle in which it is valid. This is used only where the store is nearly empty.
 - No ready or valid output, nor ``fec_rx_first`` with its valid, is unknown.
 - ``pass_east_valid`` equals ``pass_west_valid`` two cycles earlier, and ``pass_east_data`` equals the data of the last valid word two or more cycles back. This holds in reset too.
 
 A configuration write that races label or sample traffic can fall before or after a given frame, depending on the design's drain timing. Beats in that window have two allowed values, from the old and the new contents. Within a window the stream must switch once, from old to new, and a received frame must not mix the two.
+
+Sample windows are also bound to the port. The testbench takes ``dsp_sample_ready`` low while ``fec_llr_ready`` was high for the two cycles before as a drain, and watches from the last beat of the window's first packet. A sample beat taken before any drain was seen, or before a drain seen later, must take the old values. A low ready that the stall may explain ends the first rule for the rest of the window, but not the second.
 
 At a reset, the output streams may stop at any point of their expected beats, because transfers in flight are lost. From cycle ``n + 2`` each stream is compared with the traffic sent after the reset, and each input continues with its next segment. A segment can begin with the rest of an interrupted frame, which the design must discard.
 
@@ -75,20 +79,35 @@ backpressure   400 frames or beats each way with random input gaps and random re
                output, in three phases of different ready rates. A fifth of the label frames are
                random labels.
 stalls         Source stalls of 41 to 90 cycles inside transmit and label frames, sample stalls,     L2
-               and long output stalls that fill the transmit frame store.
+               and long output stalls that fill the transmit frame store. Last, 24 lone frames 4
+               to 6 cycles apart, which reach every context at both slot parities, each with a
+               latency of exactly 36 cycles.
 config         Packets with traffic waiting: ``T[0][14]`` changed between two bursts and restored,   L1, L4, R1
                forward codebook writes while ``dsp_symbol`` is stalled mid-frame, an inverse
                codebook write with a label frame half in, priors and shift. Label-side drains run
-               while samples must keep flowing, and a prior drain while labels must. Reserved
-               kinds and targets, ignored fields and an unread table word.
+               while samples must keep flowing (the samples that release the label frame come
+               only once the packet is at the head), and a prior drain while labels must. Reserved
+               kinds and targets, ignored fields and an unread table word. A ``T[0][14]`` whose
+               ``C2`` is 2^26 plus ``C1 + 1``, with 17 transmit frames between ``C1`` and the
+               default ``C2`` (two at each context) and label frames of ring 3 at position 0,
+               which flag an index error. Two prior packets back to back, the first rewriting the
+               priors in force, with samples offered throughout, so that a beat is taken while
+               the port is open between the drains. A count-table write to an unread word with
+               four frames behind it, every beat taken at once while the engines read ``T[0][14]``
+               again. Last, eleven ``T[15][w]`` words with fields out of order or of 2^26 or more,
+               each met by four frames in a row (one at each engine), and six label frames that
+               read them.
 errors         Misplaced first beats on both framed inputs (interrupted frames, stray beats,         L3, L5, R2,
                repeated first beats, a first beat after 0 to 60 cycles while an earlier beat 0 is    R3
-               being mapped, interrupted packets), labels over the cap, labels of weight 14 with an
-               index of 2^26 or more, all 256 sample values, extreme samples, shared-bit
-               saturation and shifts up to 15 with priors up to 4,095.
+               being mapped, a first beat 29 to 32 cycles after a lone beat 0 at each of the
+               eight contexts, around the cycle of its last decision, interrupted packets), labels
+               over the cap, labels of weight 14 with an index of 2^26 or more, all 256 sample
+               values, extreme samples, shared-bit saturation and shifts up to 15 with priors up
+               to 4,095.
 reset          One-cycle resets in mid-traffic and in mid-frame with the senders running, a          O1, L3
                transfer in the first cycle each ready is high, back-to-back resets, a five-cycle
                reset with the outputs stalled, priors and shift cleared while the tables are kept.
+               Then 60 one-cycle resets, 4 to 63 cycles after the three inputs start together.
 ============== ===================================================================================== ============
 
 The drain deadlock (a configuration drain must keep the other receive stream open) is finding R1, the demapper level spacing of 16 LSB is R2, and the interrupted transmit frame that must be discarded whole with the next frame mapped right is R3. O1 is covered in every run by the table load and the first frames after it. The four-state reset check and B1 to B3 are outside the testbench.

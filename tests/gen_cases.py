@@ -19,7 +19,12 @@ Input control word: counter 47:44, threshold 43:24, delay 23:8, flags 7:0.
 The beat waits until the counter reaches the threshold, then for delay cycles,
 then is held valid until it is taken.  Flag 0 copies the first-beat flag, flag 1
 marks the beat that completes a data frame (for the latency), and flag 2 lets
-the testbench draw the delay at random, up to the given value.
+the testbench draw the delay at random, up to the given value.  Flag 3 marks the
+last beat of the first packet of a sample window.  From then on, a sample beat
+taken before any drain closed dsp_sample_ready, or before a drain that the
+testbench sees later, must take the old values.  Flag 4, with flag 1, asks for
+a transmit latency of exactly 36 cycles, as the workload run does for every frame.
+Flag 5 asks for the port to be ready whenever the beat is valid.
 
 Counters: 0 none, 1 fec_tx beats in, 2 fec_label beats in, 3 dsp_sample beats
 in, 4 dsp_symbol beats out, 5 fec_rx beats out, 6 fec_llr beats out, 7 cycles,
@@ -51,11 +56,14 @@ LOW, HIGH, RANDOM = 0, 1, 2
 
 FLAG_MEASURE = 2
 FLAG_RANDOM_GAP = 4
+FLAG_DRAIN_WATCH = 8
+FLAG_EXACT_LATENCY = 16
+FLAG_READY = 32
 
 META_WORKLOAD = 1
 
 DEPTH = {"tx": 16384, "label": 8192, "sample": 8192, "symbol": 8192, "rx": 8192, "llr": 8192,
-         "altrx": 1024, "altllr": 1024, "phase": 64, "reset": 16}
+         "altrx": 1024, "altllr": 1024, "phase": 64, "reset": 128}
 
 
 def control(gate, delay, flags):
@@ -90,7 +98,7 @@ class Run:
 
     # fec_tx
 
-    def tx_beats(self, beats, gate=None, delays=None, random_gap=0):
+    def tx_beats(self, beats, gate=None, delays=None, random_gap=0, exact=False):
         """beats: (bits, first) pairs.  Returns the gate on the last symbol beat they give."""
         delays = delays or [0] * len(beats)
         for i, (bits, first) in enumerate(beats):
@@ -105,7 +113,7 @@ class Run:
                 kind = m.field(frame, 0, 6)
                 if kind == m.KIND_DATA:
                     self.symbol.extend(m.map_frame(self.state, frame))
-                    flags |= FLAG_MEASURE
+                    flags |= FLAG_MEASURE | (FLAG_EXACT_LATENCY if exact else 0)
                 elif kind == m.KIND_CONFIG:
                     self.state.apply_packet(frame)
                     target = m.field(frame, 6, 4)
@@ -116,27 +124,34 @@ class Run:
             self.tx.append((control(gate if i == 0 else None, delay, flags), (int(first) << 48) | bits))
         return ("symbol", self.count("symbol"))
 
-    def tx_frame(self, frame, gate=None, lead=0, gaps=(0, 0, 0), random_gap=0):
+    def tx_frame(self, frame, gate=None, lead=0, gaps=(0, 0, 0), random_gap=0, exact=False):
         beats = m.frame_to_beats(frame)
-        return self.tx_beats([(b, k == 0) for k, b in enumerate(beats)], gate, [lead] + list(gaps), random_gap)
+        return self.tx_beats([(b, k == 0) for k, b in enumerate(beats)], gate, [lead] + list(gaps), random_gap,
+                             exact)
 
-    def data(self, index=None, fields=None, gate=None, lead=0, gaps=(0, 0, 0), random_gap=0):
+    def data(self, index=None, fields=None, gate=None, lead=0, gaps=(0, 0, 0), random_gap=0, exact=False):
         if index is None:
             index = self.rng.randrange(1 << m.INDEX_BITS)
         if fields is None:
             fields = [self.rng.randrange(1024) for _ in range(m.SYMBOLS)]
-        return self.tx_frame(m.data_frame(index, fields), gate, lead, gaps, random_gap)
+        return self.tx_frame(m.data_frame(index, fields), gate, lead, gaps, random_gap, exact)
 
     def packet(self, target, address=0, data=0, gate=None, ignored=0, tail=0):
         self.tx_frame(m.config_packet(target, address, data, ignored, tail), gate)
+
+    def mark(self, flag, beats=1):
+        """Sets a flag on the last transmit beats so far."""
+        for i in range(len(self.tx) - beats, len(self.tx)):
+            word, bits = self.tx[i]
+            self.tx[i] = (word | flag, bits)
 
     def load(self, state):
         for frame in m.load_packets(state):
             self.tx_frame(frame)
 
-    def settle(self, gate=None, lead=0):
+    def settle(self, gate=None, lead=0, index=None):
         """A data frame behind the packets; its last symbol beat shows that they are written."""
-        marker = self.data(gate=gate, lead=lead)
+        marker = self.data(index=index, gate=gate, lead=lead)
         self.pending = {"label": False, "sample": False}
         return marker
 
@@ -365,6 +380,12 @@ def stalls():
     run.ready("llr", HIGH, ("llr", 50), delay=100)
     run.ready("llr", RANDOM, ("llr", 120), percent=30)
     run.ready("llr", HIGH, ("llr", 180))
+
+    # lone frames 4 to 6 cycles apart once the output is idle; the gaps before frames 8
+    # and 16 move every context to the other slot parity, and each latency must be 36
+    gate = ("symbol", run.count("symbol"))
+    for i in range(24):
+        run.data(gate=gate if i == 0 else None, lead={8: 1, 16: 2}.get(i, 0), exact=True)
     return run
 
 
@@ -380,13 +401,14 @@ def label_drain_episode(run, write, labels_for, background_samples=24):
     llr_now = run.count("llr")
     for _ in range(2):
         run.data(gate=run.gate("label"))
+    ahead = run.gate("symbol")
     write(run.gate("label"))
-    packet_end = run.gate("tx")
     new = run.state.copy()
     marker = run.settle()
     run.data()
 
-    run.sample_beats([run.noisy_beat() for _ in range(48)], gate=packet_end, state=new)
+    # these samples come once the packet is at the head, so the label frame waits on a drain
+    run.sample_beats([run.noisy_beat() for _ in range(48)], gate=ahead, state=new)
     run.label_beats([(half[2], False), (half[3], False)], gate=("llr", llr_now + 16), state=old)
     run.new_window()
     for _ in range(3):
@@ -401,6 +423,7 @@ def sample_drain_episode(run, write, label_deadlock):
     old = run.state.copy()
     run.sample_beats([run.noisy_beat() for _ in range(20)])
     write(run.gate("sample"))
+    run.mark(FLAG_DRAIN_WATCH)
     packet_end = run.gate("tx")
     new = run.state.copy()
     marker = run.settle()
@@ -524,6 +547,84 @@ def config():
     run.label_frame(labels_ring0_nonzero(run.state), gate=marker)
     for _ in range(3):
         run.label_frame(labels_ring0_nonzero(run.state))
+
+    # a root word whose C2 is 2^26 or more; its low 26 bits lie between C1 and the default C2
+    c0, c1, c2, c3 = m.unpack_count(default_t0)
+    wide_t0 = m.pack_count([c0, c1, (1 << m.INDEX_BITS) + c1 + 1, c3])
+    run.packet(m.TARGET_COUNT, 14, wide_t0, gate=run.gate("label"))
+    marker = run.settle(index=c1 + 1)
+    for i in range(16):
+        run.data(index=c1 if i == 5 else run.rng.randrange(c1 + 1, c2))
+    for rings in ([3, 3, 2, 1] + [0] * 12, [3, 0, 0, 0, 0, 3, 3, 3] + [0] * 8, [3] * 16, [2, 3, 3, 3] + [0] * 12):
+        run.label_frame(m.labels_for_rings(rings, run.rng), gate=marker)
+        marker = None
+    for _ in range(4):
+        run.label_frame(run.valid_labels(index=run.rng.randrange(c1, c2)))
+    run.packet(m.TARGET_COUNT, 14, default_t0, gate=run.gate("label"))
+    marker = run.settle()
+    for _ in range(8):
+        run.data(index=run.rng.randrange(c1, 1 << m.INDEX_BITS))
+    run.label_frame(run.valid_labels(index=run.rng.randrange(c2, 1 << m.INDEX_BITS)), gate=marker)
+
+    # two prior packets back to back, the first rewriting the priors in force; samples
+    # start a frame before the packets reach the head, and a beat taken while the port
+    # is open between the two drains keeps the old priors
+    old = run.state.copy()
+    run.sample_beats([run.noisy_beat() for _ in range(12)])
+    ahead = run.gate("symbol", -4)
+    run.packet(m.TARGET_PRIORS, 0, m.priors_data(old.priors), gate=run.gate("sample"))
+    run.mark(FLAG_DRAIN_WATCH)
+    run.packet(m.TARGET_PRIORS, 0, m.priors_data((4095, 0, 2000, 600)))
+    new = run.state.copy()
+    marker = run.settle()
+    run.new_window()
+    run.sample_beats([run.noisy_beat() for _ in range(24)], gate=ahead, state=old, alt=new)
+    run.sample_beats([run.noisy_beat() for _ in range(8)], gate=marker, state=new)
+
+    # a count-table write with the store nearly empty: fec_tx_ready stays high while
+    # the engines read the root word again
+    gate = ("symbol", run.count("symbol"))
+    run.packet(m.TARGET_COUNT, m.count_address(3, 15), run.rng.getrandbits(128), gate=gate)
+    for _ in range(4):
+        run.data()
+    run.mark(FLAG_READY, 20)
+
+    # last-position words that no ring count gives: fields out of order, and fields of
+    # 2^26 or more whose low 26 bits are at most the index
+    odd_words = {14: (0, 5, 0, 4), 13: (5, 0, 0, 4), 12: (5, 5, 0, 4), 11: (5, 0, 5, 4),
+                 10: (0, 1, 1 << 26, 4), 9: ((1 << 26) + 0, (1 << 26) + 1, (1 << 26) + 2, 4),
+                 8: (0, 1 << 26, (1 << 26) + 1, 4), 7: (1 << 27, 1 << 28, 1 << 29, 4),
+                 6: (1 << 30, 1 << 31, 3 << 30, 4), 4: (0, 0, 0, 4), 3: (1 << 31, 0, 1 << 31, 4)}
+    gate = run.gate("label")
+    for weight, fields in odd_words.items():
+        run.packet(m.TARGET_COUNT, m.count_address(15, weight), m.pack_count(list(fields)), gate=gate)
+        gate = None
+    odd = run.state.copy()
+    defaults = m.default_state()
+
+    def rings_down_to(weight):
+        rings = [0] * 15
+        while sum(rings) < m.CAP - weight:
+            position = run.rng.randrange(15)
+            rings[position] = min(3, rings[position] + 1)
+        return rings
+
+    marker = run.settle(index=m.inverse_index(defaults, rings_down_to(14) + [0])[0])
+    for weight in odd_words:
+        for last_index in (0, 1, 2, 3):
+            run.data(index=m.inverse_index(defaults, rings_down_to(weight) + [last_index])[0])
+    for weight, ring in ((14, 2), (13, 1), (10, 3), (9, 3), (8, 2), (4, 1)):
+        run.label_frame(m.labels_for_rings(rings_down_to(weight) + [ring], run.rng), gate=marker, state=odd)
+        marker = None
+    gate = run.gate("label")
+    for weight in odd_words:
+        run.packet(m.TARGET_COUNT, m.count_address(15, weight), defaults.count[m.count_address(15, weight)],
+                   gate=gate)
+        gate = None
+    marker = run.settle()
+    for _ in range(4):
+        run.data()
+    run.label_frame(run.valid_labels(), gate=marker)
     return run
 
 
@@ -569,6 +670,13 @@ def errors():
             for _ in range(case * 7 % 5):
                 run.data()
             case += 1
+
+    # a first beat in the cycles around the last decision of the interrupted frame,
+    # eight in a row so that every context is hit
+    for stall in (29, 30, 31, 32):
+        for _ in range(8):
+            run.tx_beats([(frame_beats()[0], True)])
+            run.data(lead=stall)
     for _ in range(10):
         beats = frame_beats()
         run.tx_beats([(beats[0], True), (beats[1], False), (beats[2], False)])
@@ -729,6 +837,16 @@ def reset_run():
     traffic(8)
     labels(8, marker)
     samples(32, marker)
+
+    # a one-cycle reset at every cycle of the first 60 after the inputs start together
+    for cycles in range(4, 64):
+        traffic(3)
+        labels(3)
+        samples(12)
+        run.reset(gate=("cycle", cycles), low=1)
+    traffic(4)
+    labels(4)
+    samples(16)
     return run
 
 
