@@ -42,7 +42,9 @@ if {[info exists env(KEEP_UNITS)]} {
 }
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-synthesize -effort high
+# the stage records give the equivalence checker its register hints
+file mkdir $result_dir/synth/stages
+synthesize -effort high -stages $result_dir/synth/stages
 
 set report_dir $env(REPORTS_DIR)
 file mkdir $result_dir/synth
