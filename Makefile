@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/checks.mk
+include tools/eqcheck.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
@@ -72,3 +73,21 @@ clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# continuous integration
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/smd_slice.toml
+CI_DIR := build/ci
+CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
+CI_STEPS := ci-function place ci-early check-floorplan check-scan
+
+.PHONY: ci ci-function ci-early
+
+ci:
+	@sh checks/run_steps.sh $(CI_STEPS)
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT_DEF)
