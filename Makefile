@@ -79,7 +79,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/smd_slice.toml
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan check-scan
+CI_STEPS := ci-function place ci-early check-floorplan check-scan eqcheck
 
 .PHONY: ci ci-function ci-early
 
