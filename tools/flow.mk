@@ -15,3 +15,8 @@ unit-cells:
 	@mkdir -p build/units
 	KEEP_UNITS=1 REPORTS_DIR=build/units $(SYNTH_RUN) build/units $(RTL_FILES) > build/units/synth.log 2>&1
 	@grep -E "^(cells|registers|area|worst)" build/units/synth_results.txt
+
+# the router's hook: the codeword bus on M6, by the layout tool's own commands
+ROUTE_HOOK := tools/codeword_route.tcl
+ROUTE_RUN = PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOK) $(PNR) -exit
+

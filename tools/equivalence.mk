@@ -26,12 +26,15 @@ EQ_LIBS := $(foreach vt,LVT SLVT,$(addprefix $(EQ_LIB_DIR)/asap7sc7p5t_,AO_$(vt)
 # port leaves the reference and a copy of the netlist. scan_enable is held low.
 EQ_SCAN_OUTPUTS := scan_out
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: eqcheck eqcheck-synth equivalence
+
+# the name that files outside tools/ use
+equivalence: eqcheck
 
 eqcheck-synth:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST_DB=
 
-$(EQ_REFERENCE): $(RTL_FILES) tools/eqcheck.mk
+$(EQ_REFERENCE): $(RTL_FILES) tools/equivalence.mk
 	@mkdir -p $(@D)
 	@echo "reference: $(@D)/reference.log"
 	@gatesyn ref --top smd_slice --threads $(EQ_THREADS) $(addprefix --lib ,$(EQ_LIBS)) \
