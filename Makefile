@@ -1,11 +1,12 @@
 include tools/flow.mk
 include tools/checks.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export NUM_CORES := 8
@@ -16,16 +17,17 @@ export SDC_FILE := constraints/func.sdc
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place cts route gds clean FORCE
+.PHONY: synth floorplan place cts route gds eco flow-gate clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/smd_slice.v
 floorplan: $(FLOW_DIR)/floorplan/smd_slice.odb
 place: $(FLOW_DIR)/place/smd_slice.odb $(FLOW_DIR)/placed.png
 
-cts route gds:
-	@echo "make $@: this stage is not in the flow yet" >&2
-	@exit 1
+cts: $(FLOW_DIR)/cts/smd_slice.odb
+route: $(FLOW_DIR)/route/smd_slice.odb $(FLOW_DIR)/routed.png
+eco: $(FLOW_DIR)/eco/smd_slice.odb
+gds: $(FLOW_DIR)/final/smd_slice.gds
 
 # stage inputs
 # A stage runs again only when the content of one of its inputs changes: its
@@ -33,6 +35,12 @@ cts route gds:
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/reports.tcl
+CTS_INPUTS := $(FLOW_DIR)/place/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/reports.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/cts/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl flow/codeword.tcl flow/clocks.tcl flow/reports.tcl \
+  flow/final_reports.tcl $(ROUTE_HOOK)
+ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/codeword.tcl flow/clocks.tcl flow/reports.tcl \
+  flow/final_reports.tcl $(ROUTE_HOOK)
+GDS_INPUTS := $(FLOW_DIR)/eco/smd_slice.def flow/gds.py
 
 define stamp
 	@mkdir -p $(@D)
@@ -45,6 +53,14 @@ $(STAMP_DIR)/synth: $(SYNTH_INPUTS) FORCE
 $(STAMP_DIR)/floorplan: $(FLOORPLAN_INPUTS) FORCE
 	$(stamp)
 $(STAMP_DIR)/place: $(PLACE_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/cts: $(CTS_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/route: $(ROUTE_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/eco: $(ECO_INPUTS) FORCE
+	$(stamp)
+$(STAMP_DIR)/gds: $(GDS_INPUTS) FORCE
 	$(stamp)
 
 # each stage logs its output and its run time
@@ -69,6 +85,30 @@ $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place/smd_slice.odb flow/picture.tcl
 	$(call run,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/smd_slice.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl)
 
+$(FLOW_DIR)/cts/smd_slice.odb: $(STAMP_DIR)/cts
+	$(call run,cts,$(PNR_RUN) flow/cts.tcl)
+
+$(FLOW_DIR)/route/smd_slice.odb: $(STAMP_DIR)/route
+	$(call run,route,$(ROUTE_RUN) flow/route.tcl)
+
+$(FLOW_DIR)/routed.png: $(FLOW_DIR)/route/smd_slice.odb flow/routed_picture.tcl
+	$(call run,routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/route/smd_slice.def PICTURE_PNG=$@ \
+	  $(OPENROAD) -no_init -exit flow/routed_picture.tcl)
+
+$(FLOW_DIR)/eco/smd_slice.odb: $(STAMP_DIR)/eco
+	$(call run,eco,$(ROUTE_RUN) flow/eco.tcl)
+
+$(FLOW_DIR)/eco/smd_slice.def: $(FLOW_DIR)/eco/smd_slice.odb
+
+# the routed layout with the kit's cell layouts; the SRAMs have none
+$(FLOW_DIR)/final/smd_slice.gds: $(STAMP_DIR)/gds
+	@mkdir -p $(@D)
+	$(call run,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/eco/smd_slice.def --platform $(PLATFORM_DIR) --out $@)
+
+# the routed layout against the flow's own bars and signoff/pending
+flow-gate: $(FLOW_DIR)/eco/smd_slice.odb
+	python3 flow/gate.py --stage eco --results $(FLOW_DIR) --pending signoff/pending
+
 clean:
 	rm -rf $(FLOW_DIR)
 
@@ -79,7 +119,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/smd_slice.toml
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan check-scan eqcheck
+CI_STEPS := ci-function place ci-early check-floorplan check-scan equivalence
 
 .PHONY: ci ci-function ci-early
 

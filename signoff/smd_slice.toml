@@ -1,10 +1,13 @@
 include = "signoff/smd_slice.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/smd_slice.v"
-def = "build/flow/route/smd_slice.def"
-gds = "build/flow/final/smd_slice.gds"
+synth = "$flow/synth/smd_slice.v"
+def = "$flow/eco/smd_slice.def"
+gds = "$flow/final/smd_slice.gds"
 
 [[mode]]
 name = "func"

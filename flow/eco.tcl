@@ -1,0 +1,100 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/codeword.tcl
+
+read_db $::env(RESULTS_DIR)/route/smd_slice.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/route/smd_slice.spef
+set block [ord::get_db_block]
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+file mkdir $::env(RESULTS_DIR)/eco
+
+# ends that still fail on the routed parasitics
+proc failing_ends {delay corner} {
+  llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+}
+set setup_ends [expr {[failing_ends max slow] + [failing_ends max fast]}]
+set hold_ends [expr {[failing_ends min fast] + [failing_ends min slow]}]
+puts "eco: $setup_ends setup and $hold_ends hold ends fail"
+
+set drc_markers 0
+if {$setup_ends + $hold_ends > 0} {
+  # cells as they stand, so that the wires of changed ones can be taken up
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  set codeword_nets [codeword_nets]
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_ends > 0} {
+    repair_timing -setup -setup_margin 2
+  }
+  if {$hold_ends > 0} {
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+    repair_timing -hold -hold_margin 2
+  }
+  detailed_placement
+  check_placement
+
+  # wires of every net whose pins were added, moved or resized
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
+  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1 {*}$route_args
+    if {[file exists $report_dir/eco_drc.rpt]} {
+    set drc_markers [regexp -all {violation type} [read [open $report_dir/eco_drc.rpt]]]
+  }
+  filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R
+    DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL DECAPx*_ASAP7_75t_R}
+  check_placement
+  global_connect
+
+  write_db $::env(RESULTS_DIR)/eco/smd_slice.odb
+  write_def $::env(RESULTS_DIR)/eco/smd_slice.def
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(RESULTS_DIR)/eco/smd_slice.spef
+  read_spef $::env(RESULTS_DIR)/eco/smd_slice.spef
+} else {
+  # nothing to mend: the routed layout goes on as it is
+  if {[file exists $report_dir/route_drc.rpt]} {
+    set drc_markers [regexp -all {violation type} [read [open $report_dir/route_drc.rpt]]]
+  }
+  write_db $::env(RESULTS_DIR)/eco/smd_slice.odb
+  write_def $::env(RESULTS_DIR)/eco/smd_slice.def
+  file copy -force $::env(RESULTS_DIR)/route/smd_slice.spef $::env(RESULTS_DIR)/eco/smd_slice.spef
+}
+
+set stage eco
+source [file dirname [info script]]/final_reports.tcl
