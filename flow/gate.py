@@ -24,7 +24,7 @@ def read_pending(path):
     if path.exists():
         for line in path.read_text().splitlines():
             fields = line.split(None, 1)
-            if fields and fields[0].startswith(DESIGN + ":"):
+            if fields and fields[0].startswith(DESIGN + "-flow-"):
                 rows.append((fields[0], fields[1] if len(fields) > 1 else ""))
     return rows
 
@@ -179,7 +179,7 @@ def main():
 def report(found, pending):
     failed = 0
     for item, message in found:
-        key = f"{DESIGN}:flow:{item}"
+        key = f"{DESIGN}-flow-{item}"
         reasons = [reason for pattern, reason in pending if fnmatch.fnmatchcase(key, pattern)]
         if reasons:
             print(f"gate: pending  {key}: {message} ({reasons[0]})")
