@@ -119,7 +119,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/smd_slice.toml
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan check-scan equivalence
+CI_STEPS := ci-function place ci-early check-floorplan check-scan gds flow-gate equivalence
 
 .PHONY: ci ci-function ci-early
 
