@@ -1,53 +1,100 @@
 smd_slice design review
 =======================
 
-The plan was reviewed against the requirements before design work, and later by a second reading of the plan. Each row gives the failing case as found, its severity, the fix that the design carries, and the test or run that covers it. Bench runs are named by their ``+test`` argument (see the smd_slice verification document).
+The plan was reviewed against the requirements before design work, and later by a second reading of the plan. Each row gives the failing case as found, its severity, the fix that the design carries, and the test or run that covers it, with its outcome. Bench runs are named by their ``+test`` argument (see the smd_slice verification document), and layout runs by their record in runs/.
 
 Plan review
 -----------
 
-=== ================================================================ ======== =============================================================== ======================================
-id  failing case                                                     severity fix                                                             covered by
-=== ================================================================ ======== =============================================================== ======================================
-O1  The kit's SRAM models OR each write into the old word, so a      high     Own SRAM models with a plain write in every simulation and      every bench run (tables are loaded by
-    table load from an unknown array reads back unknown, and an               as the macros' sign-off models. Wrappers hold ``ce_in`` low     packets first), four-state reset run
-    unknown address then fills the whole array with unknowns.                 unless an access with a known address is requested.
-O2  A ready rule tied to context state slips one cycle every 12      high     ``fec_tx_ready`` depends only on the frame store's space.       ``workload``: symbols_per_cycle
-    frames (3.92 symbols per cycle).                                                                                                          must be 4.000 (locked goal)
-O3  A context B result reaches the output one cycle late, and the    low      Every frame is released exactly 33 cycles after dispatch, so    ``workload``: tx_latency_cycles
-    latency table was one cycle short.                                        all frames see 36 cycles and the stream has no gaps.            (locked goal, at most 39)
-L1  The prefetched ``T[0][14]`` is stale after a table load.         high     Root word re-read after reset and after every count-table       ``config``: table with a different
-                                                                              write, ports closed until it is registered.                     ``T[0][14]``, frame in the first cycle
-                                                                                                                                              after reopening
-L2  A context could release its result before beat 3 has arrived    high     The result is released only with beat 3 in the store.           ``stalls``
-    when the source stalls for longer than the recursion.
-L3  A reset of the block alone leaves the framed inputs misaligned.  high     First-beat flags on ``fec_tx``, ``fec_label`` and ``fec_rx``;   ``reset``, ``errors``
-                                                                              assembly discards beats until a first beat; a first beat
-                                                                              mid-frame restarts the frame.
-L4  A codebook write could land inside a label frame or while a      medium   Labels close at a frame boundary, and the write waits until    ``config``
-    transmit frame waits for its codebook read.                               every reader of the target is empty.
-L5  Labels of weight 14 can rebuild an index of 2^26 or more, and    medium   Status bit 1 for an index of 2^26 or more; weight held at 0     ``errors``
-    all-3 rings read outside the table.                                       from the first over-cap position.
-B1  Two stacked 42 um codebooks do not fit a 66 um lane column.      high     The two codebooks sit side by side in x.                        floorplan check, placed picture
-B2  A 12 um engine channel is too dense, and repeaters on the        medium   16 um channels, no repeaters on the codeword bus, one buffer   floorplan check, channel density,
-    codeword bus take the SRAM pins' tracks.                                  per bit at stage 1.                                             pass-through slack in sign-off timing
-B3  Macro power for the drop analysis would be counted twice.        low      The drop analysis uses the SRAM views' power alone, marked     sign-off power and drop reports
-                                                                              as an estimate.
-=== ================================================================ ======== =============================================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The kit's SRAM models OR each write into the old word, so a table load from an unknown array reads back unknown, and an unknown address then fills the whole array with unknowns.
+     - high
+     - Own SRAM models with a plain write in every simulation and as the macros' sign-off models. Wrappers hold ``ce_in`` low unless an access with a known address is requested.
+     - Every bench run loads its tables by packets first; the four-state reset check loads all tables and maps a first frame as the model does. Passed.
+   * - O2
+     - A ready rule tied to context state slips one cycle every 12 frames (3.92 symbols per cycle).
+     - high
+     - ``fec_tx_ready`` depends only on the frame store's space.
+     - ``workload``: 4.000 symbols per cycle on every output stream (locked goal). Passed.
+   * - O3
+     - A context B result reaches the output one cycle late, and the latency table was one cycle short.
+     - low
+     - Every frame is released exactly 33 cycles after dispatch, so all frames see 36 cycles and the stream has no gaps.
+     - ``workload``: 36 cycles for all 1,001 frames (locked goal at most 39); ``stalls`` checks both slot parities. Passed.
+   * - L1
+     - The prefetched ``T[0][14]`` is stale after a table load.
+     - high
+     - Root word re-read after reset and after every count-table write; no dispatch until it is registered.
+     - ``config``: a table whose ``T[0][14]`` differs between two bursts, with a frame in the first cycle after reopening. Passed.
+   * - L2
+     - A context could release its result before beat 3 has arrived when the source stalls for longer than the recursion.
+     - high
+     - The result is released only with beat 3 in the store.
+     - ``stalls``: stalls of up to 60 cycles inside frames. Passed.
+   * - L3
+     - A reset of the block alone leaves the framed inputs misaligned.
+     - high
+     - First-beat flags on ``fec_tx``, ``fec_label`` and ``fec_rx``; assembly discards beats until a first beat; a first beat mid-frame restarts the frame.
+     - ``reset`` (one-cycle resets mid-frame with the senders running) and ``errors`` (misplaced first beats). Passed.
+   * - L4
+     - A codebook write could land inside a label frame or while a transmit frame waits for its codebook read.
+     - medium
+     - Labels close at a frame boundary, and the write waits until every reader of the target is empty.
+     - ``config``: packets with a label frame half in and with the symbol output stalled mid-frame. Passed.
+   * - L5
+     - Labels of weight 14 can rebuild an index of 2^26 or more, and all-3 rings read outside the table.
+     - medium
+     - Status bit 1 for an index of 2^26 or more; weight held at 0 from the first over-cap position.
+     - ``errors``: labels over the cap and rings 3, 3, 3, 3, 2 then eleven 0 (index 69,302,794). Passed.
+   * - B1
+     - Two stacked 42 um codebooks do not fit a lane column.
+     - high
+     - The two codebooks sit side by side in x.
+     - Floorplan check (macros inside the core, no overlap, R0 or MY only) and the placed picture. Passed.
+   * - B2
+     - A 12 um engine channel is too dense, and repeaters on the codeword bus take the SRAM pins' tracks.
+     - medium
+     - 16 um channels, no repeaters on the codeword bus, one inverter per bit at stage 1.
+     - Floorplan check (channel widths): passed. Channel density after routing: 51% to 55%. Codeword slew in sign-off: failed in run 03 (61 pins over 320 ps), listed in signoff/pending.
+   * - B3
+     - Macro power for the drop analysis would be counted twice.
+     - low
+     - The drop analysis uses the SRAM views' power alone, marked as an estimate.
+     - Sign-off power and drop (run 03): SRAMs 63.0 of 94.4 mW, no macro power added. Drop failed (6.2%), listed in signoff/pending.
 
 Second reading
 --------------
 
-=== ================================================================ ======== =============================================================== ======================================
-id  failing case                                                     severity fix                                                             covered by
-=== ================================================================ ======== =============================================================== ======================================
-R1  A packet for a ring prior closes both receive inputs. A decoder  high     Only the receive input that feeds the target's readers is      ``config``: sample traffic keeps
-    that needs LLRs before it can send labels, or labels before it            closed (labels for targets 0 and 2, samples for 3 and 4).       flowing during a label-side drain,
-    can take LLRs, then never lets the drain finish.                                                                                          labels during a sample-side drain
-R2  The plan placed the levels 32 LSB apart, while the requirement   high     Levels at ``16 i - 56``, nearest level ``(y + 64) >> 4``        ``errors`` (extreme samples),
-    gives one grid step per 16 LSB, so a sample at the outer level            clamped, metrics widened to 16 bits.                            every demapper run against the model
-    56 was demapped as amplitude 3.
-R3  A transmit frame interrupted by a first beat may already be in   medium   The interrupted frame's context is cleared, the round robin    ``errors``: first beat while beat 0 is
-    an engine, and no rule released its context.                              position stays, and the replacement's first decision uses the  being mapped
-                                                                              root word.
-=== ================================================================ ======== =============================================================== ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A packet for a ring prior closes both receive inputs. A decoder that needs LLRs before it can send labels, or labels before it can take LLRs, then never lets the drain finish.
+     - high
+     - Only the receive input that feeds the target's readers is closed: labels for targets 0 and 2, samples for 3 and 4.
+     - ``config``: samples keep flowing during a label-side drain and release a half label frame; labels keep flowing during a sample-side drain. Passed.
+   * - R2
+     - The plan placed the levels 32 LSB apart, while the requirement gives one grid step per 16 LSB, so a sample at the outer level 56 was demapped as amplitude 3.
+     - high
+     - Levels at ``16 i - 56``, nearest level ``(y + 64) >> 4`` clamped, metrics widened to 16 bits.
+     - ``errors`` (extreme samples -128 and 127, shared-bit saturation) and every demapper run against the model. Passed.
+   * - R3
+     - A transmit frame interrupted by a first beat may already be in an engine, and no rule released its context.
+     - medium
+     - The interrupted frame's context is cleared, the round robin position stays, and the replacement's first decision uses the root word.
+     - ``errors``: first beats 0 to 60 cycles after a lone beat 0, around every context's last decision. Passed.

@@ -116,6 +116,8 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
 
+The tree is built of BUFx12 cells with its wires estimated on M5. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). After the port budgets are read again from the mean clock arrival, the register arrivals at SS spread over about 29 ps around an insertion delay of about 366 ps, and the port registers of each edge lie within 13 ps of the mean.
+
 Timing budget
 -------------
 
@@ -137,9 +139,16 @@ Floorplan
 
 The outline is a rectangle at 1.5:1 with its long edges north and south, sized for 63% starting utilization. The utilization counts the standard cells with scan flip-flops and the 14,045 um2 of macros (eight 16.72 x 84 um count tables and eight 8.36 x 42 um codebooks) over the core.
 
+The standard cells of the frozen RTL take 8,169 um2 once every flip-flop counts at the size of its scan twin, and the macros 14,045 um2, so 63% utilization asks for a core of 35,260 um2. At 1.5:1, rounded up to a pitch of two 0.27 um rows, the core is 231.12 x 153.36 um (35,445 um2), and a margin of 1.08 um on each side gives a die of 233.28 x 155.52 um (36,280 um2). The SRAM row and the north band take 94 um of the core's height, which leaves about 59 um for the lane columns. The eight count tables and four channels of 16 um take 198 um of the width, and the two pass-through columns 12 um.
+
 A 10 um band along the north edge holds the ``fec_*`` port registers. Under it the eight count tables form one row, 84 um tall, as four pairs. Each pair is shell engine ``e``'s table mirrored (MY) and inverse engine ``e``'s table (R0), with their pins facing a 16 um channel that holds both engines. Below each pair is lane column ``e``. Its two 42 um codebooks sit side by side in x: inverse lane ``e``'s under the channel against the SRAM row, and symbol lane ``e``'s against the south edge beside the ``dsp_symbol`` pins. demap_lane ``e`` fills the rest of the column. Macros are placed only as R0 or MY.
 
 The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline above, 233.28 x 155.52 um, which the floorplan script holds as constants from then on. A later RTL change needs a reason from a report, a review or a failing test, and keeps the outline.
 
 Power
 -----
