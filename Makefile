@@ -131,3 +131,13 @@ ci-function:
 
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT_DEF)
+
+# the whole sign-off: the layout to GDS, the sign-off command and the own checks
+.PHONY: signoff record
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff/smd_slice
+	@$(MAKE) --no-print-directory check-all
+
+# renews runs/signoff.csv from a whole run; commit the file afterwards
+record: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record
