@@ -12,6 +12,8 @@ UTILIZATION = 0.63
 UTILIZATION_TOLERANCE = 0.02
 CHANNEL = 16.0
 CHANNEL_SLACK = 0.5
+# a macro may sit up to a tenth of a micron off an edge, to put its pins on tracks
+EDGE_SLACK = 0.1
 NORTH_BAND = 10.0
 LANES = 4
 
@@ -331,9 +333,9 @@ def main():
             fail(f"pair {lane}: engine channel {channel:.3f} um wide, target {CHANNEL} um")
         if not (shell[2][2] <= lookup[2][0] and lookup[2][2] <= inverse[2][0]):
             fail(f"lane {lane}: inverse codebook is not under the channel")
-        if lookup[2][3] != shell[2][1]:
+        if abs(lookup[2][3] - shell[2][1]) > EDGE_SLACK * units:
             fail(f"lane {lane}: inverse codebook does not sit against the SRAM row")
-        if forward[2][1] != core[1]:
+        if abs(forward[2][1] - core[1]) > EDGE_SLACK * units:
             fail(f"lane {lane}: forward codebook does not sit on the south edge")
         if overlap((forward[2][0], 0, forward[2][2], 1), (lookup[2][0], 0, lookup[2][2], 1)):
             fail(f"lane {lane}: codebooks are stacked, not side by side in x")
