@@ -1,7 +1,7 @@
 smd_slice design review
 =======================
 
-The plan was reviewed against the requirements before design work, and later by a second reading of the plan. Each row gives the failing case as found, its severity, the fix that the design carries, and the test or run that covers it, with its outcome. Bench runs are named by their ``+test`` argument (see the smd_slice verification document), and layout runs by their record in runs/.
+The plan was reviewed against the requirements before design work, and later by a second reading of the plan. The last row of the second reading is a change that layout called for, reviewed the same way. Each row gives the failing case as found, its severity, the fix that the design carries, and the test or run that covers it, with its outcome. Bench runs are named by their ``+test`` argument (see the smd_slice verification document), and layout runs by their record in runs/.
 
 Plan review
 -----------
@@ -64,7 +64,7 @@ Plan review
      - A 12 um engine channel is too dense, and repeaters on the codeword bus take the SRAM pins' tracks.
      - medium
      - 16 um channels, no repeaters on the codeword bus, one inverter per bit at stage 1.
-     - Floorplan check (channel widths): passed. Channel density after routing: 51% to 55%. Codeword slew in sign-off: failed in run 03 (61 pins over 320 ps), listed in signoff/pending.
+     - Floorplan check (channel widths): passed. Channel density after routing: 51% to 55%. Codeword slew in sign-off: failed in run 03 (61 pins over 320 ps), then passed with one repeater per bit (R4).
    * - B3
      - Macro power for the drop analysis would be counted twice.
      - low
@@ -98,3 +98,8 @@ Second reading
      - medium
      - The interrupted frame's context is cleared, the round robin position stays, and the replacement's first decision uses the root word.
      - ``errors``: first beats 0 to 60 cycles after a lone beat 0, around every context's last decision. Passed.
+   * - R4
+     - The plan's codeword bus has no repeater. Under the sign-off extraction a 220 um minimum-width M6 run with its neighbors' coupling at the far end reaches about 400 ps of slew at stage 2, over the 320 ps limit (61 bits in run 03).
+     - high
+     - One BUFx6f per bit in the gap between the two middle table pairs, which holds no SRAM pins. Wider or spaced wires need more M6 tracks than the row has free.
+     - Sign-off electrical and slack after the change: no slew over the limit, worst 131 ps, setup +16.3 ps, hold +2.7 ps, the bus on M6 alone between its pins.

@@ -143,7 +143,9 @@ The standard cells of the frozen RTL take 8,169 um2 once every flip-flop counts 
 
 A 10 um band along the north edge holds the ``fec_*`` port registers. Under it the eight count tables form one row, 84 um tall, as four pairs. Each pair is shell engine ``e``'s table mirrored (MY) and inverse engine ``e``'s table (R0), with their pins facing a 16 um channel that holds both engines. Below each pair is lane column ``e``. Its two 42 um codebooks sit side by side in x: inverse lane ``e``'s under the channel against the SRAM row, and symbol lane ``e``'s against the south edge beside the ``dsp_symbol`` pins. demap_lane ``e`` fills the rest of the column. Macros are placed only as R0 or MY.
 
-The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks.
+The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks. Each bit leaves stage 1 through one INVx8 and passes one BUFx6f in the 4 um gap between the two middle table pairs, at the height of its track. That gap holds no SRAM pins, since the tables' pins face the engine channels, so the bus drops through no pin tracks.
+
+The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire or a spacing of one free track per bit needs 1,024 to 2,052 tracks, and the row has about 1,000 that the grid leaves free. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
 
 RTL freeze
 ----------

@@ -19,6 +19,7 @@ proc markers {file} {
 
 # codeword bus, stage 1 to stage 2 on M6
 source [file dirname [info script]]/codeword.tcl
+codeword_repeaters
 set codeword_nets [codeword_nets]
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
