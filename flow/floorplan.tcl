@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# core size
+# cell and macro area for the utilization report
 # flops count at the size of their scan twins, since scan.tcl swaps them below
 set cell_area 0.0
 set macro_area 0.0
@@ -24,20 +24,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.63
-set aspect 1.5
-set core_margin 1.08
-set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-# die height from (aspect * H - 2m) * (H - 2m) = core, on a pitch of two rows
-set m $core_margin
-set die_height [expr {(($aspect + 1) * $m + sqrt(pow(($aspect + 1) * $m, 2) - $aspect * (4 * $m * $m - $core_target))) / $aspect}]
-set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {$aspect * $die_height}]
+# the outline is frozen with the RTL, at 63% starting utilization and 1.5:1
+set die_width 233.28
+set die_height 155.52
+set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -45,8 +39,9 @@ set core_x0 [expr {[$core xMin] / double($dbu)}]
 set core_y0 [expr {[$core yMin] / double($dbu)}]
 set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.2f x %.2f um, utilization %.1f %%" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # macros by master and unit
 proc macro_of {master unit lane} {
@@ -100,10 +95,24 @@ for {set e 0} {$e < $lanes} {incr e} {
 
   lappend pair_spans [list $pair_x [expr {$inverse_x + $table_width}]]
 }
+
+# SRAM pins on the M4 tracks
+# The core's bottom edge lies half an M4 pitch off the 2.16 um grid, so the
+# codebooks placed on it go up onto the next track, into their halo.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_y0 [lindex [$tracks getGridY] 0]
+set pitch [expr {[lindex [$tracks getGridY] 1] - $track_y0}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [[$inst findITerm addr_in\[0\]] getBBox]
+  set off [expr {(([$pin yMin] + [$pin yMax]) / 2 - $track_y0) % $pitch}]
+  if {$off != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $pitch - $off}]
+    puts "floorplan: [$inst getName] up [expr {($pitch - $off) / double($dbu)}] um onto the M4 tracks"
   }
+  $inst setPlacementStatus FIRM
 }
 
 # scan flops in place of plain ones before rows and grid
@@ -147,7 +156,14 @@ set controls {fec_tx_first fec_tx_valid fec_tx_ready fec_label_first fec_label_v
   fec_rx_first fec_rx_valid fec_rx_ready fec_llr_valid fec_llr_ready}
 set_io_pin_constraint -pin_names [get_ports $controls] \
   -region [format "top:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
-place_pin -pin_name clk -layer M5 -location [list $middle 0.1] -pin_size {0.024 0.2}
+
+# The die's middle falls between two M5 tracks, and a pin off the tracks is a
+# router marker that no routing mends, so the clock takes the nearest track.
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set track_x0 [expr {[lindex [$tracks getGridX] 0] / double($dbu)}]
+set pitch [expr {[lindex [$tracks getGridX] 1] / double($dbu) - $track_x0}]
+set clock_x [expr {$track_x0 + round(($middle - $track_x0) / $pitch) * $pitch}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
 set controls {dsp_sample_valid dsp_sample_ready dsp_symbol_valid dsp_symbol_ready rst_n scan_enable scan_in[*] scan_out[*]}
 set_io_pin_constraint -pin_names [get_ports $controls] \
   -region [format "bottom:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
@@ -171,9 +187,9 @@ proc column_region {name x0 y0 x1 y1 cells} {
 }
 
 # one strong driver for each bit that crosses the die
-# The run between the columns is about 230 um of M6 over the SRAM row. It takes
-# no repeaters, which would need the SRAM pins' M4 and M5 tracks, so its nets
-# are kept from repair.
+# The run between the columns is about 230 um of M6 over the SRAM row, with one
+# repeater in the middle gap that the route stage adds. Repair must not buffer it
+# elsewhere, where repeaters would need the SRAM pins' M4 and M5 tracks.
 set stage_one [get_fanout -from [get_ports {pass_west_data*}] -endpoints_only -only_cells]
 set bus_drivers {}
 foreach flop $stage_one {

@@ -139,16 +139,18 @@ def main():
     if unrouted:
         found.append(("unrouted", f"{len(unrouted)} nets without wires in the DEF, such as {unrouted[0]}"))
 
-    # codeword bus: driver to stage 2 register with no repeater, and between
+    # codeword bus: each bit in two halves, stage 1 driver to its repeater in the
+    # middle gap and repeater to stage 2 register, each of two pins, and between
     # the two columns on M6 alone
     codeword = [(name, pins, segments) for name, (pins, lengths, routed, segments) in nets.items()
-                if any(re.match(r"u_pass_through\.g_slice\\\[\d+\\\]\.east_stage", instance) and pin == "D"
+                if any((re.match(r"u_pass_through\.g_slice\\\[\d+\\\]\.east_stage", instance) and pin == "D")
+                       or (instance.startswith("codeword_repeater") and pin == "A")
                        for instance, pin in pins)]
-    if len(codeword) != 512:
-        found.append(("codeword", f"{len(codeword)} codeword nets, not 512"))
+    if len(codeword) != 1024:
+        found.append(("codeword", f"{len(codeword)} codeword net halves, not 1024"))
     repeated = [name for name, pins, segments in codeword if len(pins) != 2]
     if repeated:
-        found.append(("codeword", f"{len(repeated)} codeword nets with repeaters or more loads, such as {repeated[0]}"))
+        found.append(("codeword", f"{len(repeated)} codeword net halves with more than two pins, such as {repeated[0]}"))
     if "pass_west" not in regions or "pass_east" not in regions:
         found.append(("codeword", "the DEF has no pass_west and pass_east regions"))
     else:
