@@ -141,3 +141,9 @@ signoff: gds
 # renews runs/signoff.csv from a whole run; commit the file afterwards
 record: gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record
+
+# the small pictures committed under runs/, reduced from the flow's own
+.PHONY: pictures
+pictures: place route
+	convert $(FLOW_DIR)/placed.png -resize 600x -colors 32 runs/placed.png
+	convert $(FLOW_DIR)/routed.png -resize 600x -colors 48 runs/routed.png

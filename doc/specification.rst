@@ -150,7 +150,7 @@ The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run
 RTL freeze
 ----------
 
-The RTL is frozen with the outline above, 233.28 x 155.52 um, which the floorplan script holds as constants from then on. A later RTL change needs a reason from a report, a review or a failing test, and keeps the outline.
+The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above, 233.28 x 155.52 um (36,280 um2 of die), which the floorplan script holds as constants from commit ``a916c36`` on. A later RTL change needs a reason from a report, a review or a failing test, and keeps the outline.
 
 Power
 -----
