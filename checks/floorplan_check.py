@@ -16,6 +16,7 @@ CHANNEL_SLACK = 0.5
 EDGE_SLACK = 0.1
 NORTH_BAND = 10.0
 LANES = 4
+CODEWORD_BITS = 512
 
 SIDES = [
     (r"fec_", "north"),
@@ -372,6 +373,27 @@ def main():
                     fail(f"pin {name} at y {rect[1] / units:.3f} um, outside the SRAM row "
                          f"({row[0] / units:.2f} to {row[1] / units:.2f} um)")
 
+    # codeword pairs for abutment: each west pin meets its east twin on the
+    # same layer and height, in bit order from the bottom with the valid on top
+    shapes = {pin["name"]: pin["shapes"] for pin in design["pins"] if pin["name"].startswith("pass_")}
+    bits = [f"data[{bit}]" for bit in range(CODEWORD_BITS)] + ["valid"]
+    heights = []
+    for bit in bits:
+        west, east = shapes.get(f"pass_west_{bit}"), shapes.get(f"pass_east_{bit}")
+        if not west or not east:
+            fail(f"codeword bit {bit} lacks its west or east pin")
+            continue
+        (west_layer, west_rect), (east_layer, east_rect) = west[0], east[0]
+        if west_layer != east_layer or (west_rect[1], west_rect[3]) != (east_rect[1], east_rect[3]):
+            fail(f"codeword bit {bit}: west pin on {west_layer} at y {west_rect[1] / units:.3f} um, "
+                 f"east pin on {east_layer} at y {east_rect[1] / units:.3f} um")
+        heights.append((bit, west_rect[1]))
+    for (lower, low_y), (upper, high_y) in zip(heights, heights[1:]):
+        if high_y <= low_y:
+            fail(f"codeword pins out of bit order: {upper} at y {high_y / units:.3f} um, "
+                 f"not above {lower} at {low_y / units:.3f} um")
+    pairs = f"{len(heights)} codeword pin pairs"
+
     # signal routing no higher than the top layer
     above = {}
     for token, nets in design["wire_layers"].items():
@@ -397,7 +419,7 @@ def main():
         print(f"floorplan check: FAIL, {len(failures)} failures ({os.path.basename(args.layout)})")
         return 1
     print(f"floorplan check: PASS ({os.path.basename(args.layout)}: aspect {aspect:.3f}, "
-          f"utilization {100 * start:.1f} % at floorplan, {len(blocks)} macros, halo {halo} um, "
+          f"utilization {100 * start:.1f} % at floorplan, {len(blocks)} macros, halo {halo} um, {pairs}, "
           f"{routing})")
     return 0
 

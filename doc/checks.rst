@@ -54,6 +54,9 @@ lane column ``e``               inverse codebook under the channel against the r
 pin sides                       ``fec_*`` north, ``dsp_*``, ``clk``, ``rst_n`` and ``scan_*``
                                 south, ``pass_west_*`` west, ``pass_east_*`` east
 codeword bus pins               M6, within the height of the SRAM row
+codeword pin pairs              ``pass_west_X`` and ``pass_east_X`` on the same layer and at
+                                the same height for every data bit and the valid, in bit order
+                                from the bottom with the valid on top
 layers                          no pin and no wire of a signal or clock net above the top
                                 routing layer of the limits (M7), and no ``set_routing_layers
                                 -signal`` in ``flow/`` that reaches above it
@@ -61,7 +64,7 @@ layers                          no pin and no wire of a signal or clock net abov
 
 The utilization counts standard cells (tie cells included, taps and fill left out) and macros over the core, which is the bounding box of the rows. The PASS line says whether the DEF has routing and whether the flow sets its signal layers yet. The overlap of standard cells among themselves is left to the placer's own legality check.
 
-It was seen to fail on copies of the placed DEF under ``build/checks/bad``: an inverse count table turned to S and moved 1 um west (orientation, the channel of 14.9 um, 770 cells in its halo), an inverter moved into a table, ``fec_tx_valid`` moved to the west edge, ``pass_west_data[3]`` moved below the SRAM row, an M8 segment with a VIA78 added to a net, the die cut to 200 um wide (aspect ratio 1.286), and the top rows removed from the floorplan DEF (utilization 69.4 %). A copy of ``flow/`` with ``set_routing_layers -signal M2-M9`` failed too, and a missing DEF fails with the file's name.
+It was seen to fail on copies of the placed DEF under ``build/checks/bad``: an inverse count table turned to S and moved 1 um west (orientation, the channel of 14.9 um, 770 cells in its halo), an inverter moved into a table, ``fec_tx_valid`` moved to the west edge, ``pass_west_data[3]`` moved below the SRAM row, an M8 segment with a VIA78 added to a net, the die cut to 200 um wide (aspect ratio 1.286), and the top rows removed from the floorplan DEF (utilization 69.4 %). A copy of a placed DEF with ``pass_east_data[7]`` moved up by one M6 track (64 nm) failed on that pair. A copy of ``flow/`` with ``set_routing_layers -signal M2-M9`` failed too, and a missing DEF fails with the file's name.
 
 Scan chains
 -----------
@@ -106,3 +109,27 @@ Recursion slack
 ``make check-recursion`` reports setup slack at SS on the shell recursion alone, from every ``operand_*`` register of the four shell engines (the operand and read registers) to the count table's ``addr_in`` and ``ce_in`` pins, the D pins of the context registers and the enable pins of the context clock gates, under ``constraints/func.sdc``. The worst slack must be at least 15 ps (specification, section Shell recursion). On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every group of end points must match at least one pin, so a renamed register fails the check instead of leaving it out.
 
 It was seen to fail on a copy of the placed DEF in which shell engine 1's table was moved to the south-east corner (-14.8 ps), and on a DEF path that does not exist.
+
+Flow gate
+---------
+
+``make flow-gate`` holds the routed layout of the ECO stage to the bars that CI sets for the flow, and runs in CI after the layout is built. ``flow/gate.py`` reads the stage's figures (``build/flow/reports/eco_figures.txt``, written by the flow's timing and routing reports) and its DEF, and lists every item that fails. An item whose key is listed in ``signoff/pending`` is printed as pending, and any other failing item fails the gate.
+
+============================= ==============================================================
+item                          bar
+============================= ==============================================================
+``unconstrained``             no unconstrained end point
+``drc``                       no marker left by the router
+``unrouted``                  every net of two pins or more has wires
+``supply``                    every supply pin on a net, and the grid check passes on VDD and VSS
+setup and hold                no negative slack at SS or FF in the flow's own timing
+``macro``                     16 SRAMs, placed FIXED or FIRM, R0 or MY, inside the die, on the
+                              manufacturing grid, none overlapping another
+``codeword``                  1,024 net halves of two pins each (stage 1 driver to repeater,
+                              repeater to stage 2 register), and between the two columns no
+                              half runs across on any layer but M6 for more than 1 um
+============================= ==============================================================
+
+The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 131 ps in the sign-off extraction. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
+
+The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.

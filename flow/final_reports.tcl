@@ -81,6 +81,9 @@ foreach inst [$block getInsts] {
 if {[info exists overflow]} {
   puts $figures "global_route_overflow $overflow"
 }
+if {[info exists drc_markers_first]} {
+  puts $figures "drc_markers_first_pass $drc_markers_first"
+}
 if {[info exists drc_markers]} {
   puts $figures "drc_markers $drc_markers"
 }

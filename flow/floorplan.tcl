@@ -125,12 +125,94 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 
 source [file dirname [info script]]/pdn.tcl
 
-# pins
-# Lane e's slices of the fec and dsp buses sit over its pair and column. The
-# codeword bus enters and leaves on M6 within the height of the SRAM row.
+# codeword tracks
+# The bus crosses the die on M6 over the SRAM row. Its tracks avoid every M6
+# shape of the grid, the straps and the landings of the M5 to M8 stacks, so
+# that each bit runs straight from edge to edge. Any M6 track that such a
+# shape or its spacing touches anywhere along the row is left to other nets.
 set table_top [expr {$table_y + $table_height}]
-set_io_pin_constraint -pin_names [get_ports {pass_west_*}] -region [format "left:%.3f-%.3f" $table_y $table_top]
-set_io_pin_constraint -pin_names [get_ports {pass_east_*}] -region [format "right:%.3f-%.3f" $table_y $table_top]
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_tracks [$block findTrackGrid $m6]
+set m6_y0 [lindex [$m6_tracks getGridY] 0]
+set m6_pitch [expr {[lindex [$m6_tracks getGridY] 1] - $m6_y0}]
+set m6_half [expr {[$m6 getWidth] / 2}]
+set row_low [expr {round($table_y * $dbu)}]
+set row_high [expr {round($table_top * $dbu)}]
+set blocked {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [$box getViaXY] via_x via_y
+        set shapes {}
+        foreach shape [$via getBoxes] {
+          if {[$shape getTechLayer] eq $m6} {
+            lappend shapes [list [expr {[$shape yMin] + $via_y}] [expr {[$shape yMax] + $via_y}] \
+              [expr {min([$shape dx], [$shape dy])}]]
+          }
+        }
+      } elseif {[$box getTechLayer] eq $m6} {
+        set shapes [list [list [$box yMin] [$box yMax] [expr {min([$box dx], [$box dy])}]]]
+      } else {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape low high width
+        if {$high < $row_low - $dbu || $low > $row_high + $dbu} continue
+        set spacing [$m6 getSpacing $width 0]
+        lappend blocked [list [expr {$low - $spacing - $m6_half}] [expr {$high + $spacing + $m6_half}]]
+      }
+    }
+  }
+}
+set free {}
+set track [expr {$m6_y0 + (($row_low - $m6_y0) / $m6_pitch + 1) * $m6_pitch}]
+for {} {$track + $m6_half < $row_high} {incr track $m6_pitch} {
+  set clear 1
+  foreach band $blocked {
+    if {$track > [lindex $band 0] && $track < [lindex $band 1]} {
+      set clear 0
+      break
+    }
+  }
+  if {$clear} {
+    lappend free $track
+  }
+}
+
+# codeword pins for abutment
+# Each bit's west and east pins share one track, in bit order from the bottom
+# with the valid on top, so that slices placed side by side meet pin to pin.
+# The bits take every second or third clear track, spread over the row.
+set codeword {}
+for {set bit 0} {$bit < 512} {incr bit} {
+  lappend codeword "data\[$bit\]"
+}
+lappend codeword valid
+set count [llength $codeword]
+if {[llength $free] < 2 * $count} {
+  error "floorplan: [llength $free] clear M6 tracks over the SRAM row for $count codeword bits"
+}
+set pin_depth 0.069
+set pin_height [expr {2 * $m6_half / double($dbu)}]
+set index 0
+foreach name $codeword {
+  set y [expr {[lindex $free [expr {$index * [llength $free] / $count}]] / double($dbu)}]
+  place_pin -pin_name pass_west_$name -layer M6 -location [list [expr {$pin_depth / 2}] $y] \
+    -pin_size [list $pin_depth $pin_height]
+  place_pin -pin_name pass_east_$name -layer M6 -location [list [expr {$die_width - $pin_depth / 2}] $y] \
+    -pin_size [list $pin_depth $pin_height]
+  incr index
+}
+puts "floorplan: [llength $free] clear M6 tracks over the SRAM row, $count codeword bits on them"
+
+# pins
+# Lane e's slices of the fec and dsp buses sit over its pair and column.
 for {set e 0} {$e < $lanes} {incr e} {
   lassign [lindex $pair_spans $e] span_x0 span_x1
   set north {}

@@ -160,11 +160,11 @@ def main():
         climb = {}
         for name, pins, segments in codeword:
             for layer, x0, y0, x1, y1 in segments:
-                if min(x0, x1) < west_edge or max(x0, x1) > east_edge:
-                    continue
-                if y0 == y1 and layer != "M6":
-                    across[name] = across.get(name, 0.0) + abs(x1 - x0)
-                if x0 == x1:
+                # the part of each run that lies between the columns
+                inside = min(max(x0, x1), east_edge) - max(min(x0, x1), west_edge)
+                if y0 == y1 and layer != "M6" and inside > 0:
+                    across[name] = across.get(name, 0.0) + inside
+                if x0 == x1 and west_edge <= x0 <= east_edge:
                     climb[name] = climb.get(name, 0.0) + abs(y1 - y0)
         print(f"gate: {len(codeword)} codeword nets; between the columns {sum(across.values()):.1f} um run "
               f"across off M6, and tracks change over {sum(climb.values()):.0f} um, "

@@ -15,27 +15,74 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_por
 
 global_placement -timing_driven -incremental -density 0.6
 
-# codeword port buffers into their columns
-# The placer leaves these new cells outside the column regions, up to 85 um
-# from their pins and registers. Each goes to its pin's height in the column.
+# cells on a codeword bit's path: downstream the port buffer, the stage register
+# and the bus driver after it, upstream back to the stage register
+proc codeword_cells {net direction levels} {
+  set cells {}
+  for {set level 0} {$level < $levels && $net ne "NULL"} {incr level} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$direction eq "down" && [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"
+          && ($level < 2 ? ![string match ICG* $master] : [string match INV* $master])} {
+        lappend cells $inst
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        set next [$output getNet]
+      } elseif {$direction eq "up" && [$iterm isOutputSignal]} {
+        lappend cells $inst
+        set input [lindex [lmap pin [$inst getITerms] {
+          expr {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A D} ? $pin : [continue]}}] 0]
+        set next [expr {$input eq "" ? "NULL" : [$input getNet]}]
+      }
+    }
+    if {[llength $cells] && [string match SDFH* [[[lindex $cells end] getMaster] getName]] && $direction eq "up"} break
+    set net $next
+  }
+  return $cells
+}
+
+# codeword cells onto their tracks
+# The placer leaves the port buffers outside the column regions, up to 85 um
+# from their pins and registers, and the stage registers anywhere in their
+# column. Each bit's port buffer, stage register and bus driver go to the row
+# that holds its pin's M6 track, so that the bus climbs straight onto it. The
+# bus drivers and the stage 2 registers are fixed there, before the tree and
+# the hold buffers fill the columns and the legalizer moves them a row.
+source [file dirname [info script]]/codeword.tcl
 set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_y0 [[$block getCoreArea] yMin]
 foreach {side pattern} {west pass_west_* east pass_east_*} {
   set region [$block findRegion pass_$side]
   set box [lindex [$region getBoundaries] 0]
   set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  set count 0
+  set buffers 0
+  set moved 0
+  set fixed 0
   foreach bterm [$block getBTerms] {
-    if {![string match $pattern [$bterm getName]]} continue
+    set name [$bterm getName]
+    if {![string match $pattern $name]} continue
     lassign [$bterm getFirstPinLocation] found pin_x pin_y
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getRegion] ne "NULL"} continue
-      $inst setLocation $middle [expr {max([$box yMin], min([$box yMax] - 270, $pin_y))}]
-      $region addInst $inst
-      incr count
+    set row [expr {$row_y0 + round(($pin_y - $row_y0 - $row_height / 2.0) / $row_height) * $row_height}]
+    set row [expr {max([$box yMin], min([$box yMax] - $row_height, $row))}]
+    set cells [codeword_cells [$bterm getNet] [expr {$side eq "west" ? "down" : "up"}] 3]
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {($side eq "west" && [string match INV* $master]) || ($side eq "east" && [string match SDFH* $master])} {
+        codeword_row_place $inst $row [$box xMin] [$box xMax]
+        incr fixed
+      } elseif {[$inst getRegion] eq "NULL"} {
+        $inst setLocation $middle $row
+        $region addInst $inst
+        incr buffers
+      } else {
+        $inst setLocation [lindex [$inst getLocation] 0] $row
+        incr moved
+      }
     }
   }
-  puts "place: $count port buffers into pass_$side"
+  puts "place: $buffers port buffers into pass_$side, $moved column cells onto their tracks' rows, $fixed fixed there"
 }
 
 # The east stage's clock gates follow the valid that enables them, 20 um off

@@ -65,12 +65,13 @@ if {$antennas > 0} {
   repair_antennas -jumper_only
 }
 
-file delete $report_dir/route_drc.rpt
+file delete $report_dir/route_drc.rpt $report_dir/route_drc_first.rpt
 set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1 {*}$route_args
 # a second pass keeps the sound wires and reroutes round what is left
-if {[markers $report_dir/route_drc.rpt] > 0} {
+set drc_markers_first [markers $report_dir/route_drc.rpt]
+if {$drc_markers_first > 0} {
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_first.rpt
   detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1 {*}$route_args
