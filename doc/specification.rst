@@ -147,7 +147,7 @@ The codeword bus enters on M6 at the west edge within the SRAM row's height. Sta
 
 Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and repeat every 5.4 um in y, so of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track.
 
-The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire or a spacing of one free track per bit needs 1,024 to 2,052 tracks, and the row has about 1,000 that the grid leaves free. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
+The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
 
 RTL freeze
 ----------
