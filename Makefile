@@ -132,10 +132,11 @@ ci-function:
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT_DEF)
 
-# the whole sign-off: the layout to GDS, the sign-off command and the own checks
+# the whole sign-off at the release bar, at which nothing may stay open: the
+# layout to GDS, the sign-off command and the own checks
 .PHONY: signoff record
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out build/signoff/smd_slice
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --release --out build/signoff/smd_slice
 	@$(MAKE) --no-print-directory check-all
 
 # renews runs/signoff.csv from a whole run; commit the file afterwards

@@ -87,6 +87,50 @@ if {[info exists drc_markers_first]} {
 if {[info exists drc_markers]} {
   puts $figures "drc_markers $drc_markers"
 }
+# cells by what put them there, for the size figures
+set classes {macro tap fill spare clock hold port codeword repair logic}
+foreach class $classes {
+  set class_cells($class) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  set name [$inst getName]
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {[$master isBlock]} {
+    set class macro
+  } elseif {[string match TAPCELL* $master_name]} {
+    set class tap
+  } elseif {[regexp {^(FILLER|DECAP)} $master_name]} {
+    set class fill
+  } elseif {[string match spare_* $name]} {
+    set class spare
+  } elseif {[regexp {^(BUF|INV)} $master_name] && $output ne "" && [$output getNet] ne "NULL"
+            && [[$output getNet] getSigType] eq "CLOCK"} {
+    set class clock
+  } elseif {[string match hold* $name] || [string match HB* $master_name]} {
+    set class hold
+  } elseif {[regexp {^(input|output)[0-9]+$} $name]} {
+    set class port
+  } elseif {[string match codeword_repeater* $name]} {
+    set class codeword
+  } elseif {[regexp {^(_|u_|g_|remap)} $name]} {
+    set class logic
+  } else {
+    set class repair
+  }
+  incr class_cells($class)
+}
+set channel [open $report_dir/${stage}_size.txt w]
+puts $channel "cells by origin: logic (synthesis and its remapping by repair), repair buffers, port buffers,"
+puts $channel "hold delay cells (any HB cell, and buffers named by hold repair), clock tree buffers, codeword"
+puts $channel "repeaters, spare cells, taps, fill and decaps, macros"
+foreach class $classes {
+  puts $channel [format "%-9s %7d" $class $class_cells($class)]
+  puts $figures "size_$class $class_cells($class)"
+}
+close $channel
+
 puts $figures "instances [llength [$block getInsts]]"
 puts $figures "logic_cells $cells"
 close $figures
