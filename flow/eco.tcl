@@ -12,7 +12,9 @@ set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir
 file mkdir $::env(RESULTS_DIR)/eco
 
-# ends that still fail on the routed parasitics
+# ends that still fail on the routed parasitics, the recursion's within its margin
+source [file dirname [info script]]/margins.tcl
+recursion_margin_on
 proc failing_ends {delay corner} {
   llength [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
@@ -46,6 +48,7 @@ if {$setup_ends + $hold_ends > 0} {
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
     repair_timing -hold -hold_margin 2
   }
+  recursion_margin_off
   detailed_placement
   check_placement
 
@@ -88,6 +91,7 @@ if {$setup_ends + $hold_ends > 0} {
   read_spef $::env(RESULTS_DIR)/eco/smd_slice.spef
 } else {
   # nothing to mend: the routed layout goes on as it is
+  recursion_margin_off
   if {[file exists $report_dir/route_drc.rpt]} {
     set drc_markers [regexp -all {violation type} [read [open $report_dir/route_drc.rpt]]]
   }

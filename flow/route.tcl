@@ -37,10 +37,13 @@ file delete $report_dir/route_congestion.rpt $report_dir/route_congestion_repair
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
 # repair on global routes
+source [file dirname [info script]]/margins.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+recursion_margin_on
 repair_timing -setup -setup_margin 5
+recursion_margin_off
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -65,7 +68,7 @@ if {$antennas > 0} {
   repair_antennas -jumper_only
 }
 
-file delete $report_dir/route_drc.rpt $report_dir/route_drc_first.rpt
+file delete {*}[glob -nocomplain $report_dir/route_drc*.rpt]
 set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
 detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
   -verbose 1 {*}$route_args
@@ -73,6 +76,23 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -t
 set drc_markers_first [markers $report_dir/route_drc.rpt]
 if {$drc_markers_first > 0} {
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_first.rpt
+  detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1 {*}$route_args
+}
+# Markers that a pass leaves on a net come back on the same wires. Such nets
+# lose their wires and are routed once more, at most twice.
+for {set round 0} {$round < 2 && [markers $report_dir/route_drc.rpt] > 0} {incr round} {
+  set channel [open $report_dir/route_drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_pass[expr {$round + 2}].rpt
+  foreach source $nets {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "route: [llength $nets] nets with markers routed again"
   detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1 {*}$route_args
 }
