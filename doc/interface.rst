@@ -203,6 +203,15 @@ Order of a packet against traffic:
 
 A packet for a table address that traffic never reads is written like any other. Traffic must not start before every address that it reads has been written.
 
+Label port during a drain
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+When a packet for target 0 or 2 finds every earlier transmit frame handled (the last symbol beat of a data frame sent after them has left on ``dsp_symbol``), its close takes effect three cycles after the handshake of its beat 3. With beat 3 in cycle ``t`` and no label frame open, ``fec_label_ready`` is low from cycle ``t + 4`` until the write is done.
+
+A label frame that is open when the close takes effect is accepted whole, and its received frame uses the old contents. ``fec_label_ready`` stays high while beat 1 or 2 of that frame is due, and in the cycle after beat 2 is taken. While beat 3 is due after that, it is never low in two cycles in a row, but it can be low in every other cycle, because the port does not yet know whether the beat taken in the cycle before was beat 3. It is low from the cycle after beat 3 until the write is done.
+
+A first beat taken in cycle ``t + 3``, the cycle in which the close takes effect, opens such a frame. ``fec_label_ready`` is then low in cycle ``t + 4`` only, and high again from cycle ``t + 5`` under the rules above. A sender that offers beats 1 to 3 without gaps sees this one low cycle and no other before beat 3 is taken. No beat is lost or repeated, and the received frame is the one that the old contents give, as for any frame accepted before the close. A first beat offered in cycle ``t + 4`` or later waits until the port reopens, and its frame uses the new contents.
+
 Reset
 -----
 
@@ -222,10 +231,10 @@ Flow control and throughput
 Each stream carries one beat per cycle when its source is valid and its sink ready in every cycle, so each direction carries four symbols per cycle. Once an output's valid is high it stays high, with its data unchanged, until the transfer, except in reset. While an output's valid is low its data holds its last value.
 
 - ``fec_tx_ready`` depends only on the space of the transmit frame store (12 frames), never on engine state.
-- ``fec_label_ready`` depends on the space of the label frame store, and on a configuration drain.
+- ``fec_label_ready`` depends on the space of the label frame store, and on a configuration drain. While beat 3 of a frame that takes the store's last entry is due, it can be low in every other cycle, as during a drain (section Label port during a drain).
 - ``dsp_sample_ready`` depends on the demapper stall, which follows ``fec_llr_ready`` one cycle late, and on a configuration drain.
 
-Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles with ``dsp_symbol_ready`` high. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
+Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame behind a packet waits until the packet has been written. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
 
 Codeword pass-through
 ---------------------

@@ -60,6 +60,8 @@ The testbench checks the following in every cycle after the first reset has acte
 
 A configuration write that races label or sample traffic can fall before or after a given frame, depending on the design's drain timing. Beats in that window have two allowed values, from the old and the new contents. Within a window the stream must switch once, from old to new, and a received frame must not mix the two.
 
+Label-side closes are bound to the port in the drains run. There a packet for target 0 or 2 enters an empty transmit frame store, its four beats are taken at once, and a label frame's first beat is placed by the close timing of the interface document (section Configuration packets, Label port during a drain). For a first beat marked as taken in the cycle in which the close takes effect, ``fec_label_ready`` must be low in the next cycle and high in the one after. For every marked frame, it must be high while beat 1 or 2 is due and in the cycle after beat 2, never low in two cycles in a row while beat 3 is due, and low in the cycle after beat 3. The received frame must have the old contents, and a frame offered one cycle later the new. Every marked frame must have been checked by the end of the run.
+
 Sample windows are also bound to the port. The testbench takes ``dsp_sample_ready`` low while ``fec_llr_ready`` was high for the two cycles before as a drain, and watches from the last beat of the window's first packet. A sample beat taken before any drain was seen, or before a drain seen later, must take the old values. A low ready that the stall may explain ends the first rule for the rest of the window, but not the second.
 
 At a reset, the output streams may stop at any point of their expected beats, because transfers in flight are lost. From cycle ``n + 2`` each stream is compared with the traffic sent after the reset, and each input continues with its next segment. A segment can begin with the rest of an interrupted frame, which the design must discard.
@@ -97,6 +99,15 @@ config         Packets with traffic waiting: ``T[0][14]`` changed between two bu
                again. Last, eleven ``T[15][w]`` words with fields out of order or of 2^26 or more,
                each met by four frames in a row (one at each engine), and six label frames that
                read them.
+drains         Count-table and inverse codebook packets, each alone in the transmit store, and a     L1, L4
+               label frame whose first beat comes one cycle before the close takes effect, in that
+               cycle (with no gaps, a gap before beat 1, one before beat 3, and gaps before beats 2
+               and 3) and one cycle after. Packets right behind a count-table write while the
+               engines read ``T[0][14]`` again: a second root write with and without a data frame
+               between, forward codebook writes, an inverse codebook write with label frames offered
+               throughout, and a prior write with samples offered throughout. Last, the label frame
+               store fills while ``fec_rx`` is stalled, and each entry takes a new frame as soon as
+               its frame has left.
 errors         Misplaced first beats on both framed inputs (interrupted frames, stray beats,         L3, L5, R2,
                repeated first beats, a first beat after 0 to 60 cycles while an earlier beat 0 is    R3
                being mapped, a first beat 29 to 32 cycles after a lone beat 0 at each of the
@@ -112,6 +123,60 @@ reset          One-cycle resets in mid-traffic and in mid-frame with the senders
 
 The drain deadlock (a configuration drain must keep the other receive stream open) is finding R1, the demapper level spacing of 16 LSB is R2, and the interrupted transmit frame that must be discarded whole with the next frame mapped right is R3. O1 is covered in every run by the table load and the first frames after it. The four-state reset check and B1 to B3 are outside the testbench.
 
+Coverage and mutants
+--------------------
+
+The sign-off run of the design, bench, coverage and mutant checks after the drains run was added passes all eight runs. It reaches 100% of the RTL's lines (639 of 639) and 99.6% of its branches (234 of 235). The branch not reached is the hold arm of the ``root_loaded`` update in shell_engine. Of the mutants of the default draw, 30 of 30 over all modules are caught (one more was proved equivalent and three were set aside by the sign-off rules for RAM pins and scan mode), and 19 of 20 in control logic (one set aside).
+
+The draws of seeds 1 to 4 were run as well, before and after the drains run was added, with the same result:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      19 of 20
+1       30 of 30      18 of 20
+2       27 of 30      19 of 20
+3       28 of 30      20 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+The mutants that survive in any of the five draws are listed below, with the reason that no port test can tell them from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - mutant
+     - draws
+     - reason
+   * - tx_frame_in: slot gate of entry 0, beat 3, with ``start | restart`` stuck at 1
+     - default
+     - The slot also loads while beat 3 of the open frame in entry 0 is due and not yet taken. The real beat 3 is written over it before the entry is read, so only power changes.
+   * - shell_engine: update condition of ``root_loaded`` inverted
+     - 1
+     - The operand register takes the root word again in every cycle in which the root is selected, with the same value, so only power changes.
+   * - smd_slice: ``&engine_idle`` in ``tx_idle`` stuck at 1, or one engine's bit of it
+     - 2, 3
+     - A packet is taken only once every earlier frame has left the transmit store, which frees its engine context, and no frame behind it is dispatched before the packet is done. config_ctrl leaves a count-table write only once every engine has its root word again. The engines are therefore idle whenever config_ctrl reads ``tx_idle``, and the term changes nothing.
+   * - config_ctrl: ``roots_ready`` stuck at 1 in the root state
+     - 1, 2
+     - config_ctrl goes idle two cycles earlier after a count-table write. A packet right behind it closes its port two cycles earlier, and the data frames behind it are dispatched earlier, from the first cycle in which every engine has its root word, since tx_frame_in waits for the root words itself. Contents and order stay within the interface rules, which leave these cycles open.
+   * - inverse lane 0: SRAM write data bit 12 inverted
+     - 2
+     - Bits 31:8 of an inverse codebook word are not used, and the lane reads bits 7:0 only.
+   * - tx_symbol_out: bit 8 of the part-select offset into ``head_fields`` set
+     - 2
+     - The offset then lies outside the 160-bit vector, which reads unknown in a four-state simulator. Verilator drops the index bits that the vector does not need and reads the same field, so the mutant cannot differ in the bench's simulator.
+   * - label_in: header gate of entry 7, beat 1, on the inverted clock
+     - 3
+     - The header register loads at the falling edge of an enabled cycle, with the values that it would take at the next rising edge. A header is written while its frame is assembled or when its result arrives, and read at dispatch, once the frame is complete, or at output, once the result is in, so never in the cycle of a write.
+
+Each change was also made by hand in a copy of the RTL and run on all eight runs. For all but the ``roots_ready`` mutant, the port trace in Verilator equals the design's in every cycle. With ``roots_ready`` stuck at 1 every run is 480 cycles shorter, two cycles for each of the 240 count-table packets of the table load. The transfers on every output are the same, except that in the drains run two more sample beats of the prior window take the new priors, which the window allows. The part-select copy fails the config run in the four-state simulator, with unknown ``dsp_symbol`` data.
+
+The drains run was written for the ``engine_idle``, ``roots_ready`` and header gate mutants, which looked observable, and is kept although, for the reasons above, it does not catch them. The same mutants survive with it in every draw.
+
+The label-port checks of the drains run were seen to fail on copies under ``build/verify/local``: cases whose marked first beat comes one cycle early (no low cycle after it), a frame marked as open at a close where no close comes (ready high after beat 3), and copies of label_in that see a frame's start one cycle late (two low cycles), that close at once in mid-frame, and that keep the port low while beat 3 is due. A copy of the testbench that never counts a checked frame failed the count at the end of the run. Cases that expect the old contents for the frame one cycle late, or the second root word for the frame between two root writes, failed on the received and the symbol data.
+
 Running
 -------
 
@@ -125,4 +190,4 @@ The simulator builds and runs the testbench from the project root, one run per `
         rtl/*.sv tb/models/*.sv tb/smd_slice_tb.sv
     build/tb/obj/smd_slice_tb +test=config +period_ns=0.709
 
-The clock gate cell needs a behavioural model in a local run. Verilator stops at the first ``$error``, so ``+verilator+error+limit+20`` shows more mismatches. The sign-off configuration lists the runs with ``+test=workload``, ``+test=backpressure +seed=1``, ``+test=stalls``, ``+test=config``, ``+test=errors`` and ``+test=reset``.
+The clock gate cell needs a behavioural model in a local run. Verilator stops at the first ``$error``, so ``+verilator+error+limit+20`` shows more mismatches. The design description lists the runs with ``+test=workload``, ``+test=backpressure +seed=1``, ``+test=backpressure +seed=2``, ``+test=stalls``, ``+test=config``, ``+test=drains``, ``+test=errors`` and ``+test=reset``.

@@ -24,7 +24,10 @@ last beat of the first packet of a sample window.  From then on, a sample beat
 taken before any drain closed dsp_sample_ready, or before a drain that the
 testbench sees later, must take the old values.  Flag 4, with flag 1, asks for
 a transmit latency of exactly 36 cycles, as the workload run does for every frame.
-Flag 5 asks for the port to be ready whenever the beat is valid.
+Flag 5 asks for the port to be ready whenever the beat is valid.  Flags 6 and 7
+mark the first beat of a label frame that meets a close of fec_label: flag 6 a beat
+taken in the cycle in which the close takes effect, flag 7 one taken the cycle
+before.  The testbench then checks fec_label_ready over the rest of that frame.
 
 Counters: 0 none, 1 fec_tx beats in, 2 fec_label beats in, 3 dsp_sample beats
 in, 4 dsp_symbol beats out, 5 fec_rx beats out, 6 fec_llr beats out, 7 cycles,
@@ -59,6 +62,8 @@ FLAG_RANDOM_GAP = 4
 FLAG_DRAIN_WATCH = 8
 FLAG_EXACT_LATENCY = 16
 FLAG_READY = 32
+FLAG_CLOSE_MEETS_FIRST = 64
+FLAG_OPEN_AT_CLOSE = 128
 
 META_WORKLOAD = 1
 
@@ -139,11 +144,13 @@ class Run:
     def packet(self, target, address=0, data=0, gate=None, ignored=0, tail=0):
         self.tx_frame(m.config_packet(target, address, data, ignored, tail), gate)
 
-    def mark(self, flag, beats=1):
-        """Sets a flag on the last transmit beats so far."""
-        for i in range(len(self.tx) - beats, len(self.tx)):
-            word, bits = self.tx[i]
-            self.tx[i] = (word | flag, bits)
+    def mark(self, flag, beats=1, stream="tx", at=None):
+        """Sets a flag on the last beats of a stream so far, or on beats from index at."""
+        records = getattr(self, stream)
+        start = len(records) - beats if at is None else at
+        for i in range(start, start + beats):
+            word, bits = records[i]
+            records[i] = (word | flag, bits)
 
     def load(self, state):
         for frame in m.load_packets(state):
@@ -418,10 +425,10 @@ def label_drain_episode(run, write, labels_for, background_samples=24):
         run.label_frame(labels_for(new))
 
 
-def sample_drain_episode(run, write, label_deadlock):
+def sample_drain_episode(run, write, label_deadlock, gate=None):
     """A target 3 or 4 packet with sample traffic waiting."""
     old = run.state.copy()
-    run.sample_beats([run.noisy_beat() for _ in range(20)])
+    run.sample_beats([run.noisy_beat() for _ in range(20)], gate=gate)
     write(run.gate("sample"))
     run.mark(FLAG_DRAIN_WATCH)
     packet_end = run.gate("tx")
@@ -625,6 +632,129 @@ def config():
     for _ in range(4):
         run.data()
     run.label_frame(run.valid_labels(), gate=marker)
+    return run
+
+
+def close_meets_label(run, write, labels_for, offset, gaps=(0, 0, 0)):
+    """A target 0 or 2 packet alone in the transmit store, and a label frame whose first
+    beat comes offset cycles after the cycle in which the close takes effect, three
+    cycles after the handshake of the packet's beat 3."""
+    old = run.state.copy()
+    write(("symbol", run.count("symbol")))
+    run.mark(FLAG_READY, 4)
+    new = run.state.copy()
+    beats = m.labels_to_beats(labels_for(old, new))
+    assert m.inverse_frame(old, beats) != m.inverse_frame(new, beats)
+    first = len(run.label)
+    run.label_beats([(beat, k == 0) for k, beat in enumerate(beats)], gate=run.gate("tx"),
+                    delays=[2 + offset] + list(gaps), state=old if offset <= 0 else new)
+    if offset == 0:
+        run.mark(FLAG_CLOSE_MEETS_FIRST | FLAG_READY, stream="label", at=first)
+    elif offset == -1:
+        run.mark(FLAG_OPEN_AT_CLOSE | FLAG_READY, stream="label", at=first)
+    run.settle()
+
+
+def drains():
+    run = Run("drains", 606)
+    prologue(run, priors=(0, 50, 150, 400), shift=2)
+    rng = run.rng
+    default_t0 = run.state.count[m.count_address(0, 14)]
+    changed_t0 = alternative_t0(run.state)
+    low_c0 = m.unpack_count(changed_t0)[0]
+
+    # a label frame around the close: one cycle early, in the cycle itself with and without
+    # gaps between its beats, and one cycle late
+    target_pattern = m.PATTERN_ORDER[64 * 2 + 33]
+    kept_word = run.state.inverse[target_pattern]
+    inverse_words = [(kept_word & 0xC0) | ((kept_word + 29) & 0x3F), kept_word]
+
+    def root_labels(old, new):
+        return run.valid_labels(index=rng.randrange(low_c0 + 3000000, 1 << m.INDEX_BITS), state=old)
+
+    def pattern_labels(old, new):
+        labels = run.valid_labels(state=old)
+        for s in range(2, 16, 4):
+            labels[s] = m.label_of(target_pattern, rng.randrange(16))
+        return labels
+
+    cases = [(-1, (0, 0, 0)), (0, (0, 0, 0)), (1, (0, 0, 0)), (0, (3, 0, 0)), (0, (0, 0, 6)),
+             (0, (0, 4, 5))]
+    for i, (offset, gaps) in enumerate(cases):
+        word = (changed_t0, default_t0)[i % 2]
+        close_meets_label(run, lambda gate: run.packet(m.TARGET_COUNT, 14, word, gate=gate), root_labels,
+                          offset, gaps)
+        word = inverse_words[i % 2]
+        close_meets_label(run, lambda gate: run.packet(m.TARGET_INVERSE, target_pattern, word, gate=gate),
+                          pattern_labels, offset, gaps)
+
+    # packets right behind a count-table write, while the engines read T[0][14] again:
+    # two root writes with a frame between them, two with none, then forward codebook
+    # writes; every frame depends on the root word in force
+    def root_frame():
+        index = rng.randrange(low_c0, 1 << m.INDEX_BITS)
+        fields = [rng.randrange(1024) for _ in range(m.SYMBOLS)]
+        return index, fields
+
+    gate = ("symbol", run.count("symbol"))
+    run.packet(m.TARGET_COUNT, 14, changed_t0, gate=gate)
+    run.data(*root_frame())
+    run.packet(m.TARGET_COUNT, 14, default_t0)
+    for _ in range(3):
+        run.data(*root_frame())
+    run.packet(m.TARGET_COUNT, 14, changed_t0)
+    run.packet(m.TARGET_COUNT, 14, default_t0)
+    for _ in range(3):
+        run.data(*root_frame())
+    forward = list(run.state.forward)
+    run.packet(m.TARGET_COUNT, 14, changed_t0)
+    run.packet(m.TARGET_FORWARD, 64 * 1 + 7, forward[64 * 1 + 40])
+    run.packet(m.TARGET_FORWARD, 64 * 1 + 40, forward[64 * 1 + 7])
+    for _ in range(2):
+        index = rng.randrange(low_c0, 1 << m.INDEX_BITS)
+        run.data(index, [(rng.randrange(16) << 6) | rng.choice((7, 40)) for _ in range(m.SYMBOLS)])
+    run.packet(m.TARGET_COUNT, 14, default_t0)
+    run.packet(m.TARGET_FORWARD, 64 * 1 + 7, forward[64 * 1 + 7])
+    run.packet(m.TARGET_FORWARD, 64 * 1 + 40, forward[64 * 1 + 40])
+    marker = run.settle()
+
+    # an inverse codebook write right behind a root write, with label frames offered
+    # throughout; ring 0 at position 0 keeps them apart from T[0][14]
+    old = run.state.copy()
+    labels = []
+    for _ in range(16):
+        frame = run.valid_labels(index=rng.randrange(low_c0))
+        for s in range(1, 16, 3):
+            frame[s] = m.label_of(target_pattern, rng.randrange(16))
+        labels.append(frame)
+    gate = run.gate("tx", 2)
+    run.packet(m.TARGET_COUNT, 14, changed_t0, gate=marker)
+    run.packet(m.TARGET_INVERSE, target_pattern, inverse_words[0])
+    new = run.state.copy()
+    marker = run.settle()
+    run.new_window()
+    for frame in labels:
+        run.label_frame(frame, gate=gate, state=old, alt=new)
+        gate = None
+    run.label_frame(pattern_labels(new, new), gate=marker)
+    run.packet(m.TARGET_COUNT, 14, default_t0, gate=run.gate("label"))
+    run.packet(m.TARGET_INVERSE, target_pattern, inverse_words[1])
+    marker = run.settle()
+
+    # ring priors right behind a root write, with samples offered throughout
+    sample_drain_episode(run, lambda gate: (run.packet(m.TARGET_COUNT, 14, changed_t0, gate=gate),
+                                            run.packet(m.TARGET_PRIORS, 0, m.priors_data((700, 0, 1200, 90)))),
+                         label_deadlock=False, gate=marker)
+    run.packet(m.TARGET_COUNT, 14, default_t0)
+    marker = run.settle()
+
+    # the label store fills while fec_rx is stalled, then each entry takes a new frame
+    # as soon as its frame has left, so its header is written again right after its last read
+    run.ready("rx", LOW, ("rx", run.count("rx")))
+    start = run.count("label")
+    for i in range(16):
+        run.label_frame(run.valid_labels(), gate=marker if i == 0 else None)
+    run.ready("rx", HIGH, ("label", start + 4 * 8), delay=40)
     return run
 
 
@@ -855,7 +985,7 @@ def main():
     for name in os.listdir(OUT):
         if name.endswith(".hex"):
             os.remove(os.path.join(OUT, name))
-    runs = [workload(), backpressure("backpressure", 11), stalls(), config(), errors(), reset_run()]
+    runs = [workload(), backpressure("backpressure", 11), stalls(), config(), drains(), errors(), reset_run()]
     for run in runs:
         run.write()
 
