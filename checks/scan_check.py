@@ -11,6 +11,9 @@ PLAIN_SEQUENTIAL = re.compile(r"(DFF|DHL|DLL|ASYNC)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"ICGx\w+_ASAP7_75t_")
 BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_")
+TIE = re.compile(r"TIE(HI|LO)x\d+_ASAP7_75t_")
+SPARE = re.compile(r"spare_\d+_[a-z0-9_]+")
+SPARE_INPUTS = {"scan": {"D", "SI", "SE", "CLK"}, "gate": {"ENA", "SE", "CLK"}}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 
 
@@ -125,6 +128,28 @@ def main():
                     found.append(("flop", name, inverted))
         return found
 
+    # Spare flops and clock gates stay off the chains. One counts as spare only
+    # by its top-level name and only while every input sits on a tie cell and
+    # no output drives anything; otherwise it is checked like any other.
+    spares = set()
+    for name, (master, pins) in instances.items():
+        cell = kind(master)
+        if cell not in SPARE_INPUTS or not SPARE.fullmatch(name):
+            continue
+        faults = []
+        for pin in sorted(SPARE_INPUTS[cell]):
+            net = pins.get(pin)
+            source = driver.get(net)
+            if net is None or net in inputs or source is None or not TIE.match(instances[source[0]][0]):
+                faults.append(f"{pin} on {net or 'nothing'}")
+        for pin, net in sorted(pins.items()):
+            if pin in OUTPUT_PINS and (loads.get(net) or net in outputs):
+                faults.append(f"{pin} drives {net}")
+        if faults:
+            fail(f"spare {name} is in use: " + ", ".join(faults))
+        else:
+            spares.add(name)
+
     # chains
     on_chain = {}
     lengths, inversions = [], []
@@ -174,7 +199,7 @@ def main():
         fail(f"{name} ({instances[name][0]}) has no scan twin")
     if len(plain) > 10:
         fail(f"{len(plain)} sequential cells in all have no scan twin")
-    missing = [name for name in scan_flops if name not in on_chain]
+    missing = [name for name in scan_flops if name not in on_chain and name not in spares]
     for name in missing[:10]:
         fail(f"scan flop {name} is on no chain")
     if len(missing) > 10:
@@ -211,7 +236,7 @@ def main():
     wrong = []
     for name, (master, pins) in instances.items():
         cell = kind(master)
-        if cell not in ("gate", "scan"):
+        if cell not in ("gate", "scan") or name in spares:
             continue
         gates += cell == "gate"
         net = pins.get("SE")
@@ -232,9 +257,11 @@ def main():
     if failures:
         print(f"scan check: FAIL, {len(failures)} failures")
         return 1
-    print(f"scan check: PASS ({len(scan_flops)} flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, "
+    spare_flops = sum(kind(instances[name][0]) == "scan" for name in spares)
+    print(f"scan check: PASS ({len(scan_flops) - spare_flops} flops in {CHAINS} chains of {min(lengths)} to {max(lengths)}, "
           f"{gates} clock gates and every flop with SE on scan_enable, "
-          f"{sum(inversions)} chains inverting)")
+          f"{sum(inversions)} chains inverting, {spare_flops} spare flops and "
+          f"{len(spares) - spare_flops} spare clock gates tied off the chains)")
     return 0
 
 

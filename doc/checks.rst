@@ -76,9 +76,9 @@ Scan chains
 - a flip-flop has no scan twin or is on no chain,
 - the SE pin of a clock gate or of a scan flip-flop is not driven from ``scan_enable`` through buffers and an even number of inverters.
 
-No flip-flop is kept out of the chains. The SRAMs are macros and are not traced. The check writes each chain's length and inversion (flip-flops and inverters along it, taken modulo 2) beside the netlist, as plusargs of the shift simulation.
+No functional flip-flop is kept out of the chains. The spare cell clusters (specification, section Spare cells) each hold one flip-flop and one clock gate that are not clocked and not on a chain. The check takes a flip-flop or clock gate as a spare only if its name is a top-level ``spare_NN_*``, every input is on a tie cell and no output drives a load, and counts them apart. Any other flip-flop is checked as above. The SRAMs are macros and are not traced. The check writes each chain's length and inversion (flip-flops and inverters along it, taken modulo 2) beside the netlist, as plusargs of the shift simulation.
 
-It was seen to fail on edited copies of the netlist: one flip-flop's SI moved to skip the flip-flop before it (a fork, then 783 flip-flops on no chain), and a clock gate's SE tied to ``rst_n`` with one scan flip-flop turned into DFFHQNx1.
+It was seen to fail on edited copies of the netlist: one flip-flop's SI moved to skip the flip-flop before it (a fork, then 783 flip-flops on no chain), and a clock gate's SE tied to ``rst_n`` with one scan flip-flop turned into DFFHQNx1. With the spare clusters in, it failed on copies in which a spare flip-flop's output drove logic, a spare flip-flop's clock was on ``clk``, a functional flip-flop was renamed ``spare_99_sdfh``, and a spare clock gate's SE was on ``scan_enable``.
 
 Scan shift
 ----------

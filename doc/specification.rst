@@ -159,6 +159,35 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views give about 3.9 mW per macro at full rate, more than the 1.4 mW and 0.5 mW that the requirement assumes, so the drop computed from them is conservative and is an estimate.
 
+Spare cells
+-----------
+
+Clusters of spare cells are spread over the logic so that a late fix can be made as a metal-only change. The place stage adds them after global placement, once the scan chains are stitched, and they stay unused. Each cluster holds 14 LVT cells in two abutting rows of 58 sites (3.13 x 0.54 um).
+
+========= ===== ==============================================
+cell      count use
+========= ===== ==============================================
+INVx2     2     inversion, the complement of a select
+NAND2x1   2     two-input logic
+NOR2x1    2     two-input logic
+AO22x1    1     two-input multiplexer, with one inverter
+OA21x2    1     or-and term
+XOR2x1    1     sum and compare bit
+BUFx4     1     repeater for a longer net
+SDFHx1    1     flip-flop, the scan twin like every other one
+ICGx1     1     clock gate
+TIELOx1   1     ties every input of the cluster
+TIEHIx1   1     constant 1 for a fix, otherwise open
+========= ===== ==============================================
+
+Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and it stays off the chains unless they are stitched again. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch because the tree builder stops at a dont_touch flip-flop. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
+
+The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
+
+After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a spare 12 um away adds about 10 ps of wire delay to a path. A fix on the shell recursion, whose 15 ps of slack is kept for such changes, must take a cluster in its own engine channel, where the clusters stand about 25 um apart.
+
+The place stage prints the counts in its log and writes each cluster's place and the totals (``spare_clusters``, ``spare_cells``, ``spare_area_um2`` and the reach) to ``reports/place_spares.txt``, so that size figures give the spare cells apart from the logic, taps, hold and repair buffers and SRAMs.
+
 Vt
 --
 

@@ -105,6 +105,9 @@ foreach inst [$block getInsts] {
   puts "place: [$inst getName] into [$region getName]"
 }
 
+# spare clusters go in only now, since the chains take every scan flop
+source [file dirname [info script]]/spares.tcl
+
 # the scan enable fans out to every flop, so its tree is built here too
 estimate_parasitics -placement
 repair_design -case_ports
