@@ -11,7 +11,7 @@ foreach vt {L SL R} {
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram7_256x32.lef
 
-# timing views: SS 0.63 V 100 C for setup, FF 0.77 V 25 C for hold
+# timing views: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
   foreach vt {LVT SLVT} {
