@@ -3,9 +3,11 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 
-# floorplan, placement and the later layout stages
+# floorplan, placement and the later layout stages; the clock tree stage
+# sources the builder's own options
 PNR := laypnr
-PNR_RUN = $(PNR) -exit
+CLOCK_TREE_HOOK := tools/clock_tree.tcl
+PNR_RUN = CLOCK_TREE_TCL=$(CLOCK_TREE_HOOK) $(PNR) -exit
 
 # a new tool version runs every stage again
 TOOL_VERSIONS = $(SYNTH) --version; $(PNR) -version
