@@ -35,7 +35,8 @@ gds: $(FLOW_DIR)/final/smd_slice.gds
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/codeword.tcl flow/spares.tcl flow/reports.tcl
-CTS_INPUTS := $(FLOW_DIR)/place/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/reports.tcl
+CTS_INPUTS := $(FLOW_DIR)/place/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl \
+  $(CLOCK_TREE_HOOK)
 ROUTE_INPUTS := $(FLOW_DIR)/cts/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl flow/codeword.tcl flow/margins.tcl flow/clocks.tcl flow/reports.tcl \
   flow/final_reports.tcl $(ROUTE_HOOK)
 ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/codeword.tcl flow/margins.tcl flow/clocks.tcl flow/reports.tcl \

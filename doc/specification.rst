@@ -109,14 +109,27 @@ Reset
 Scan and test
 -------------
 
-The block has full scan in 16 chains balanced within one flip-flop, stitched by placement. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the spare flip-flops are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+
+The place stage stitches the chains by location after a first global placement, so that placement and repair see a complete netlist. Once the clock tree stands, the clock tree stage stitches them again in the order of the tree. The flip-flops are taken leaf by leaf, depth first, with the nearest leaf or flip-flop next, and the order is cut into 16 equal chains that keep their ports and port buffers. A link between two flip-flops on one leaf buffer shares the whole clock path, so it meets hold at FF without a delay cell. A link between leaves sees the 5% early and late derates on the clock paths below their common buffer, and most such links need one or two delay cells.
 
 Clocking
 --------
 
 ``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
 
-The tree is built of BUFx12 cells with its wires estimated on M5. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). After the port budgets are read again from the mean clock arrival, the register arrivals at SS spread over about 29 ps around an insertion delay of about 366 ps, and the port registers of each edge lie within 13 ps of the mean.
+The tree is built of BUFx12 cells with its wires estimated on M5. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 12 ps ahead of the mean gets one more BUFx12 ahead of it, which adds about 22 ps. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
+
+The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of the closure run (flow folder ``build/flow_clock``, in the commit that brings this section):
+
+====== ====================== =========================== ============================
+corner insertion delay (mean) spread of register arrivals port registers from the mean
+====== ====================== =========================== ============================
+SS     321 ps                 32 ps                       within 16 ps
+FF     187 ps                 25 ps                       within 13 ps
+====== ====================== =========================== ============================
+
+The sign-off command's clocks check on the same layout found a skew of 34 ps and an insertion delay of 322 ps at SS, and every port register within 16 ps of the mean.
 
 Timing budget
 -------------

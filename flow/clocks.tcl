@@ -108,7 +108,7 @@ proc report_clock_skew_file {file} {
   foreach corner {slow fast} {
     puts $channel "corner $corner"
     foreach command {{report_clock_skew -setup} {report_clock_skew -hold} report_clock_latency} {
-      with_output_to_variable text [list {*}$command -corner $corner -digits 1]
+      with_output_to_variable text [list {*}$command -scenes $corner -digits 1]
       puts $channel $text
     }
   }

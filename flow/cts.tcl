@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
+source [file dirname [info script]]/scan.tcl
 
 read_db $::env(RESULTS_DIR)/place/smd_slice.odb
 read_sdc $::env(SDC_FILE)
@@ -18,14 +19,21 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# tree on M5 estimates, BUFx12 throughout, skew bounded, gates kept
+# tree on M5 estimates, BUFx12 throughout, leaves of 16 sinks within 30 um
 # The builder takes the SRAM clock pins as sinks of the register tree, each on
 # a leaf of its own, and balances them with the registers, so they stay on it;
-# held off and joined to a leaf afterwards they came 17 to 44 ps late. Built
-# for timing, the tree left some SRAMs 50 ps early.
+# held off and joined to a leaf afterwards they came 17 to 44 ps late. Leaves
+# of up to 64 sinks spread the registers over 34 to 38 ps before routing.
+# Leaves that reached 50 to 70 um across the SRAM row came up to 22 ps later
+# once routed than the estimate had them.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
-  -max_skew 60 -no_gate_clones -no_timing
+set_cts_config -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30
+if {[info exists ::env(CLOCK_TREE_TCL)]} {
+  source $::env(CLOCK_TREE_TCL)
+} else {
+  clock_tree_synthesis
+}
 
 foreach column $columns {
   lassign $column name x0 y0 x1 y1 members
@@ -44,8 +52,34 @@ foreach column $columns {
   }
 }
 
-# port budgets from the mean arrival of the built tree
+# one more buffer ahead of each leaf that the builder left early
+# The few registers without a clock gate lie scattered, and some get a leaf of
+# their own, up to 17 ps ahead of the mean. One BUFx12 adds about 22 ps, so
+# only leaves more than half of that early get one.
 set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set registers [register_clock_pins [all_registers -edge_triggered]]
+set mean [mean_arrival $registers slow]
+set leaves {}
+foreach pin $registers {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $pin
+}
+set trimmed 0
+dict for {leaf pins} $leaves {
+  set inst [$block findInst $leaf]
+  if {![string match BUF* [[$inst getMaster] getName]]
+      || [llength [[[$inst findITerm Y] getNet] getITerms]] != [llength $pins] + 1
+      || [mean_arrival $pins slow] > $mean - 12} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $leaf/A] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim -net_name clock_trim
+  incr trimmed
+}
+puts "cts: $trimmed early leaves trimmed"
+
+# port budgets from the mean arrival of the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -55,7 +89,7 @@ report_clock_groups $report_dir/cts_tree_clock_groups.txt
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  regsub {\.u_[a-z]+\.u_macro$} $name {} unit
+  regsub {\.u_[a-z]+\.u_macro$} [string map {\\ {}} $name] {} unit
   set registers [register_clock_pins [get_cells "$unit.*"]]
   foreach corner {slow fast} {
     set offset [expr {[mean_arrival [get_pins $name/clk] $corner] - [mean_arrival $registers $corner]}]
@@ -65,12 +99,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan chains again, leaf by leaf
+scan_stitch_by_leaves 16
+estimate_parasitics -placement
+
 # setup at the slow corner, then hold at the fast one with the delay cells
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
+
+# tree cells and clock gates stay where the tree put them
+# Later timing repair moves cells off sagging supply rails. Around the middle
+# of the die it took 71 tree cells up to 21 um away, and the registers behind
+# them came 25 ps late. Registers that a clock gate drives without a buffer
+# stay too: two that moved 21 um from an ICGx1 saw a clock slew of 64 ps.
+set nets [list [[$block findBTerm clk] getNet]]
+set fixed 0
+while {[llength $nets]} {
+  set next {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} continue
+      if {[regexp {^(BUF|ICG)} $master]} {
+        lappend next [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      } elseif {!($gated && [string match SDFH* $master])} {
+        continue
+      }
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  set nets $next
+}
+puts "cts: $fixed tree cells, clock gates and gated registers fixed"
 
 global_connect
 file mkdir $::env(RESULTS_DIR)/cts

@@ -109,8 +109,12 @@ foreach inst [$block getInsts] {
 source [file dirname [info script]]/spares.tcl
 
 # the scan enable fans out to every flop, so its tree is built here too
+# Repair passes over nets that case analysis holds constant, so the case on
+# scan_enable is lifted while the design is repaired.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_enable]
+repair_design
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup
 
 detailed_placement
