@@ -136,13 +136,13 @@ ci-early: place
 # the whole sign-off at the release bar, at which nothing may stay open: the
 # layout to GDS, the sign-off command and the own checks
 .PHONY: signoff record
-signoff: gds
+signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --release --out build/signoff/smd_slice
-	@$(MAKE) --no-print-directory check-all
+	@$(MAKE) -k --no-print-directory check-all check-views
 
 # renews runs/signoff.csv from a whole run; commit the file afterwards
-record: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record
+record: gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record --out build/signoff/record
 
 # the small pictures committed under runs/, reduced from the flow's own
 .PHONY: pictures
