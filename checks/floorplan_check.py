@@ -17,6 +17,8 @@ EDGE_SLACK = 0.1
 NORTH_BAND = 10.0
 LANES = 4
 CODEWORD_BITS = 512
+# every codeword track has a free M6 track on each side
+CODEWORD_SPACING = 2 * 0.064
 
 SIDES = [
     (r"fec_", "north"),
@@ -392,6 +394,8 @@ def main():
         if high_y <= low_y:
             fail(f"codeword pins out of bit order: {upper} at y {high_y / units:.3f} um, "
                  f"not above {lower} at {low_y / units:.3f} um")
+        elif high_y - low_y < CODEWORD_SPACING * units:
+            fail(f"codeword pins {lower} and {upper} on adjacent tracks, {(high_y - low_y) / units:.3f} um apart")
     pairs = f"{len(heights)} codeword pin pairs"
 
     # signal routing no higher than the top layer

@@ -56,7 +56,8 @@ pin sides                       ``fec_*`` north, ``dsp_*``, ``clk``, ``rst_n`` a
 codeword bus pins               M6, within the height of the SRAM row
 codeword pin pairs              ``pass_west_X`` and ``pass_east_X`` on the same layer and at
                                 the same height for every data bit and the valid, in bit order
-                                from the bottom with the valid on top
+                                from the bottom with the valid on top, and no two bits on
+                                adjacent M6 tracks
 layers                          no pin and no wire of a signal or clock net above the top
                                 routing layer of the limits (M7), and no ``set_routing_layers
                                 -signal`` in ``flow/`` that reaches above it
@@ -64,7 +65,7 @@ layers                          no pin and no wire of a signal or clock net abov
 
 The utilization counts standard cells (tie cells included, taps and fill left out) and macros over the core, which is the bounding box of the rows. The PASS line says whether the DEF has routing and whether the flow sets its signal layers yet. The overlap of standard cells among themselves is left to the placer's own legality check.
 
-It was seen to fail on copies of the placed DEF under ``build/checks/bad``: an inverse count table turned to S and moved 1 um west (orientation, the channel of 14.9 um, 770 cells in its halo), an inverter moved into a table, ``fec_tx_valid`` moved to the west edge, ``pass_west_data[3]`` moved below the SRAM row, an M8 segment with a VIA78 added to a net, the die cut to 200 um wide (aspect ratio 1.286), and the top rows removed from the floorplan DEF (utilization 69.4 %). A copy of a placed DEF with ``pass_east_data[7]`` moved up by one M6 track (64 nm) failed on that pair. A copy of ``flow/`` with ``set_routing_layers -signal M2-M9`` failed too, and a missing DEF fails with the file's name.
+It was seen to fail on copies of the placed DEF under ``build/checks/bad``: an inverse count table turned to S and moved 1 um west (orientation, the channel of 14.9 um, 770 cells in its halo), an inverter moved into a table, ``fec_tx_valid`` moved to the west edge, ``pass_west_data[3]`` moved below the SRAM row, an M8 segment with a VIA78 added to a net, the die cut to 200 um wide (aspect ratio 1.286), and the top rows removed from the floorplan DEF (utilization 69.4 %). A copy of a placed DEF with ``pass_east_data[7]`` moved up by one M6 track (64 nm) failed on that pair, and a copy of a routed DEF with both pins of ``data[7]`` moved down one track, next to ``data[6]``, failed on the spacing. A copy of ``flow/`` with ``set_routing_layers -signal M2-M9`` failed too, and a missing DEF fails with the file's name.
 
 Scan chains
 -----------

@@ -158,7 +158,7 @@ A 10 um band along the north edge holds the ``fec_*`` port registers. Under it t
 
 The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks. Each bit leaves stage 1 through one INVx8 and passes one BUFx6f in the 4 um gap between the two middle table pairs, at the height of its track. That gap holds no SRAM pins, since the tables' pins face the engine channels, so the bus drops through no pin tracks.
 
-Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and repeat every 5.4 um in y, so of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track.
+Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and those of the two nets stand 5.4 um apart in y. For one net the landings of the core grid and of the SRAM grids are offset by 0.18 um, so each period of 10.8 um holds a blocked band of about 0.7 um, one of about 0.52 um and two M6 straps, each with its spacing on both sides. The floorplan script counts the clear tracks from the grid's own shapes: of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread, so every bit has a free track or a grid shape on each side. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track. The scan flip-flops have only an inverted output, so each bit passes three inversions on its way through: stage 1, the INVx8 and stage 2. An INVx1 after stage 2 restores the polarity ahead of the east port buffer, and both go to the bit's row as well.
 
 The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
 
@@ -193,11 +193,11 @@ TIELOx1   1     ties every input of the cluster
 TIEHIx1   1     constant 1 for a fix, otherwise open
 ========= ===== ==============================================
 
-Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and it stays off the chains unless they are stitched again. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch because the tree builder stops at a dont_touch flip-flop. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
+Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and joins it to a chain by metal alone: one link of a nearby chain is cut, the flip-flop takes that link's SI and drives the next flip-flop's SI, and its SE moves from the tie cell to the nearest ``scan_enable`` branch. That chain is then one flip-flop longer, two longer than the shortest at most. A spare clock gate put to use has its SE moved to ``scan_enable`` in the same way, so that shift still reaches its registers. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch, since the tree builder is known to stop at a dont_touch flip-flop whether or not it is clocked. It drives nothing, so repair leaves it in place, and every spare cell is still present in the final layout. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
 
 The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
 
-After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a spare 12 um away adds about 10 ps of wire delay to a path. A fix on the shell recursion, whose 15 ps of slack is kept for such changes, must take a cluster in its own engine channel, where the clusters stand about 25 um apart.
+After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a gate inserted on a path from a spare 12 um away adds about 20 ps of wire there and back, before its own delay. The recursion's 15 ps of slack therefore covers resizing and swaps on its own cells, and a gate inserted on it only from a cluster within about 8 um. The clusters in the engine channels stand about 25 um apart, so that reach covers some 40% of a channel. No cluster is placed at the recursion logic itself.
 
 The place stage prints the counts in its log and writes each cluster's place and the totals (``spare_clusters``, ``spare_cells``, ``spare_area_um2`` and the reach) to ``reports/place_spares.txt``, so that size figures give the spare cells apart from the logic, taps, hold and repair buffers and SRAMs.
 

@@ -37,10 +37,15 @@ file delete $report_dir/route_congestion.rpt $report_dir/route_congestion_repair
 global_route -congestion_report_file $report_dir/route_congestion.rpt
 
 # repair on global routes
+# Timing repair rebuffers the scan enable tree, which case analysis holds
+# constant, so repair_design sees it only with the case lifted; left alone,
+# one of its buffers drove 17 loads over 78 um with a slew of 398 ps.
 source [file dirname [info script]]/margins.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports scan_enable]
 repair_design
+set_case_analysis 0 [get_ports scan_enable]
 recursion_margin_on
 repair_timing -setup -setup_margin 5
 recursion_margin_off
@@ -79,20 +84,35 @@ if {$drc_markers_first > 0} {
   detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1 {*}$route_args
 }
-# Markers that a pass leaves on a net come back on the same wires. Such nets
-# lose their wires and are routed once more, at most twice.
+# Markers that a pass leaves come back on the same wires, since the nets
+# around them stay put. Every net with wire within 0.3 um of a marker loses it
+# and is routed again, at most twice.
 for {set round 0} {$round < 2 && [markers $report_dir/route_drc.rpt] > 0} {incr round} {
   set channel [open $report_dir/route_drc.rpt]
-  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $channel]]
   close $channel
   file rename -force $report_dir/route_drc.rpt $report_dir/route_drc_pass[expr {$round + 2}].rpt
-  foreach source $nets {
-    set net [$block findNet [string range $source 4 end]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(0.3 * $dbu)}]
+  set windows {}
+  foreach {match x0 y0 x1 y1} $boxes {
+    lappend windows [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+      [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+  }
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set box [[$net getWire] getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+        break
+      }
     }
   }
-  puts "route: [llength $nets] nets with markers routed again"
+  puts "route: [llength $windows] markers, $taken nets around them routed again"
   detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1 {*}$route_args
 }
