@@ -30,6 +30,28 @@ reset_ctrl     1      reset registers and distribution
 
 SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address.
 
+Planned size
+------------
+
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,578 cells and 12,603 registers, and the placed block holds the cells below (closure run, run 06 in runs/). Fill and decap cells are not counted.
+
+=================================================== ========
+cells                                               count
+=================================================== ========
+logic, from synthesis and its remapping by repair   46,652
+repair buffers                                      4,403
+port buffers                                        863
+hold delay cells                                    4,559
+clock tree buffers                                  1,561
+codeword repeaters                                  512
+spare cells                                         658
+taps and end caps                                   9,711
+SRAM macros                                         16
+placed in all                                       68,935
+=================================================== ========
+
+The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
+
 Transmit
 --------
 
