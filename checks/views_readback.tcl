@@ -186,12 +186,17 @@ foreach row [port_figures] {
   dict set model $name $figure $port $time
 }
 
-# comparison, port by port
+# comparison: the worst figure of each kind at each corner within the
+# tolerance, and port by port no model optimistic by more than the tolerance.
+# A model that is pessimistic at a port is safe for the top, and is listed; at
+# more than the pessimism bound it would cost the top real margin, and fails.
+set pessimism_bound 5.0
 puts ""
-puts [format "%-6s %-18s %9s %9s %9s %6s %s" corner figure model block "largest" ports "over $tolerance ps"]
+puts [format "%-6s %-18s %9s %9s %7s %10s %11s %6s %s" corner figure model block worst optimistic pessimistic ports \
+  "failing"]
 foreach {corner name} $corners {
-  foreach {figure label worst} {setup "input setup" max hold "input hold" max latest "output delay max" max
-      earliest "output delay min" min} {
+  foreach {figure label worst sign} {setup "input setup" max 1 hold "input hold" max 1 latest "output delay max" max 1
+      earliest "output delay min" min -1} {
     if {![dict exists $block $name $figure] || ![dict exists $model $name $figure]} {
       puts "FAIL: no $label at $name"
       incr failed
@@ -199,7 +204,8 @@ foreach {corner name} $corners {
     }
     set block_times [dict get $block $name $figure]
     set model_times [dict get $model $name $figure]
-    set largest 0.0
+    set optimistic 0.0
+    set pessimistic 0.0
     set over 0
     dict for {port time} $block_times {
       if {![dict exists $model_times $port]} {
@@ -207,16 +213,19 @@ foreach {corner name} $corners {
         incr over
         continue
       }
-      set difference [expr {[dict get $model_times $port] - $time}]
-      if {abs($difference) > abs($largest)} {
-        set largest $difference
-      }
-      if {abs($difference) > $tolerance} {
+      # positive: the model asks more of the top than the block needs
+      set margin [expr {$sign * ([dict get $model_times $port] - $time)}]
+      set optimistic [expr {min($optimistic, $margin)}]
+      set pessimistic [expr {max($pessimistic, $margin)}]
+      if {$margin < -$tolerance || $margin > $pessimism_bound} {
         incr over
         if {$over <= 5} {
           puts [format "FAIL: %s %s of %s: model %.2f ps, block %.2f ps" $name $label $port \
             [dict get $model_times $port] $time]
         }
+      } elseif {$margin > $tolerance} {
+        puts [format "pessimistic: %s %s of %s: model %.2f ps, block %.2f ps" $name $label $port \
+          [dict get $model_times $port] $time]
       }
     }
     dict for {port time} $model_times {
@@ -225,17 +234,23 @@ foreach {corner name} $corners {
         incr over
       }
     }
-    puts [format "%-6s %-18s %9.2f %9.2f %9.2f %6d %d" $name $label \
-      [tcl::mathfunc::$worst {*}[dict values $model_times]] [tcl::mathfunc::$worst {*}[dict values $block_times]] \
-      $largest [dict size $block_times] $over]
+    set model_worst [tcl::mathfunc::$worst {*}[dict values $model_times]]
+    set block_worst [tcl::mathfunc::$worst {*}[dict values $block_times]]
+    set worst_difference [expr {$model_worst - $block_worst}]
+    if {abs($worst_difference) > $tolerance} {
+      puts [format "FAIL: %s worst %s: model %.2f ps, block %.2f ps" $name $label $model_worst $block_worst]
+      incr over
+    }
+    puts [format "%-6s %-18s %9.2f %9.2f %7.2f %10.2f %11.2f %6d %d" $name $label $model_worst $block_worst \
+      $worst_difference $optimistic $pessimistic [dict size $block_times] $over]
     incr failed $over
   }
 }
 
 if {$failed} {
-  puts "views readback: $failed comparisons over $tolerance ps or missing"
+  puts "views readback: $failed comparisons failing or missing"
   puts "check: FAIL"
   exit 1
 }
-puts "views readback: every port within $tolerance ps of the block's own timing at SS and FF"
+puts "views readback: worst figures within $tolerance ps of the block's own timing at SS and FF, no port optimistic"
 puts "check: PASS"

@@ -134,3 +134,12 @@ setup and hold                no negative slack at SS or FF in the flow's own ti
 The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 131 ps in the sign-off extraction. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
 
 The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.
+
+Views readback
+--------------
+
+``make check-views`` reads the hand-off views back as the top level will (smd_slice integration notes, section Views). In a first OpenROAD session it times the final netlist flat with its SPEF at SS and FF, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. In a second session it reads the LEF abstract and both timing models behind a wrapper that puts every port on a top port, and times the same figures. It fails when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps at either corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
+
+The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
+
+It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. A copy of OpenSTA's own ``write_timing_model`` output for both corners failed on hundreds of ports, by up to 34 ps, which is why the layout tool writes the models.

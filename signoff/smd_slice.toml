@@ -70,3 +70,12 @@ driver = "BUFx8_ASAP7_75t_L"
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
+
+# hand-off views, made by make views from the final layout
+[[rebuilt]]
+committed = "views/smd_slice.lef"
+built = "$flow/views/smd_slice.lef"
+
+[[rebuilt]]
+committed = "views/smd_slice_*.lib"
+built = "$flow/views/smd_slice_*.lib"
