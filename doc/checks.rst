@@ -142,4 +142,4 @@ Views readback
 
 The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
 
-It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. A copy of OpenSTA's own ``write_timing_model`` output for both corners failed on hundreds of ports, by up to 34 ps, which is why the layout tool writes the models.
+It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons, by up to 36 ps, which is why the layout tool writes the models.
