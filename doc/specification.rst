@@ -33,7 +33,7 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,578 cells and 12,603 registers, and the placed block holds the cells below (closure run, run 06 in runs/). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,562 cells and 12,603 registers, and the placed block holds the cells below (run 06 in runs/, the closure run). Fill and decap cells are not counted.
 
 =================================================== ========
 cells                                               count
@@ -142,16 +142,16 @@ Clocking
 
 The tree is built of BUFx12 cells with its wires estimated on M5. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 12 ps ahead of the mean gets one more BUFx12 ahead of it, which adds about 22 ps. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
 
-The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of the closure run (flow folder ``build/flow_clock``, in the commit that brings this section):
+The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 06 in runs/ (commit ``8e11134``):
 
 ====== ====================== =========================== ============================
 corner insertion delay (mean) spread of register arrivals port registers from the mean
 ====== ====================== =========================== ============================
-SS     321 ps                 32 ps                       within 16 ps
-FF     187 ps                 25 ps                       within 13 ps
+SS     324 ps                 36 ps                       within 18 ps
+FF     190 ps                 25 ps                       within 10 ps
 ====== ====================== =========================== ============================
 
-The sign-off command's clocks check on the same layout found a skew of 34 ps and an insertion delay of 322 ps at SS, and every port register within 16 ps of the mean.
+The sign-off command's clocks check on the same layout found a skew of 36 ps and an insertion delay of 324 ps at SS, every port register within 16 ps of the mean, and a clock slew of 29 ps at TT.
 
 Timing budget
 -------------
