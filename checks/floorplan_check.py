@@ -353,6 +353,9 @@ def main():
             continue
         want = next((side for pattern, side in SIDES if re.match(pattern, name)), None)
         for layer, rect in pin["shapes"]:
+            if rect[0] < die[0] or rect[1] < die[1] or rect[2] > die[2] or rect[3] > die[3]:
+                fail(f"pin {name} reaches beyond the die, to ({rect[0] / units:.3f}, {rect[1] / units:.3f}) - "
+                     f"({rect[2] / units:.3f}, {rect[3] / units:.3f}) um")
             edges = []
             if rect[1] <= die[1]:
                 edges.append("south")

@@ -198,7 +198,7 @@ set count [llength $codeword]
 if {[llength $free] < 2 * $count} {
   error "floorplan: [llength $free] clear M6 tracks over the SRAM row for $count codeword bits"
 }
-set pin_depth 0.069
+set pin_depth 0.070
 set pin_height [expr {2 * $m6_half / double($dbu)}]
 set index 0
 foreach name $codeword {
