@@ -79,6 +79,27 @@ dict for {leaf pins} $leaves {
 }
 puts "cts: $trimmed early leaves trimmed"
 
+# The same for an SRAM clock pin that the builder left early against its own
+# unit's registers: one BUFx12 ahead of it. An early SRAM clock takes its
+# capture edge of the recursion earlier, out of the recursion's margin.
+estimate_parasitics -placement
+set trimmed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  regsub {\.u_[a-z]+\.u_macro$} [string map {\\ {}} $name] {} unit
+  set offset [expr {[mean_arrival [get_pins $name/clk] slow] - [mean_arrival [register_clock_pins [get_cells "$unit.*"]] slow]}]
+  if {$offset > -12} continue
+  set pin [[$inst findITerm clk] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim -net_name clock_trim
+  puts [format "cts: %s clocked %+.1f ps from its registers, one buffer ahead of it" $name $offset]
+  incr trimmed
+}
+puts "cts: $trimmed early SRAM clock pins trimmed"
+
 # port budgets from the mean arrival of the built tree
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
