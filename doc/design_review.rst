@@ -122,32 +122,32 @@ Four changes of the closure work altered the floorplan or the layout's structure
      - Run 05: seven codeword net halves left M6 for 1 to 5.8 um around the grid's M5 to M8 via stacks over the SRAM row, and the first routing pass left seven V5 cut-spacing markers on codeword jogs. The pins sat on any track, and about a sixth of the row's tracks pass a stack landing.
      - medium
      - Each bit takes an M6 track that no grid shape comes near (1,048 of 1,311 are clear), and its driver, repeater and stage 2 register are fixed in the cell row of that track. Markers left after a routing pass take up the nets around them for another pass.
-     - Flow gate (codeword rule, now clipped to the window between the columns) and router markers in run 06.
+     - Flow gate (codeword rule, now clipped to the window between the columns) and router markers in runs 06 and 07.
    * - R6
      - Run 05: the pins of 343 of the 512 codeword bits stood at different heights on the west and east edges, so abutted slices could not join pin to pin.
      - medium
      - Both pins of a bit lie on the bit's track, in bit order from the bottom with the valid on top.
-     - Floorplan check (513 pairs, equal heights, bit order, no adjacent bits) in run 06; it fails on a pin one track off.
+     - Floorplan check (513 pairs, equal heights, bit order, no adjacent bits, every pin inside the die) in run 07. It fails on a pin one track off, and on the east pins of run 06, which reached 1 nm past the die.
    * - R7
      - Run 05: register skew at SS of 51.6 ps, port skew of 23.7 ps, and 9,892 delay cells, 5,831 of them on scan links between flip-flops of different leaves. Timing repair on global routes had moved 71 tree cells off sagging rails, up to 43 um from their registers.
      - medium
      - Leaves of at most 16 sinks within 30 um, one more buffer on a leaf left over 12 ps early, tree cells, clock gates and their first registers fixed once built, chains stitched again leaf by leaf after the tree.
-     - Sign-off clocks and hold at FF in run 06, and the delay cells by class (runs/06_closure.rst).
+     - Sign-off clocks and hold at FF in runs 06 and 07, and the delay cells by class (runs/06_closure.rst).
    * - R8
      - The plan called for spare cells for metal-only changes, and the layout had none.
      - medium
      - 47 clusters of 14 cells on a 23 x 26 um tile grid, inputs tied, outputs open, fixed, the flip-flop off the clock and the chains.
-     - Scan check (spares counted apart), structure, equivalence and the size report of run 06 (658 spare cells).
+     - Scan check (spares counted apart), structure, equivalence and the size report of run 07 (658 spare cells).
    * - C1
      - Abutted slices: slice N's stage 2 drives slice N+1's stage 1 pin to pin. With the 5% derates and 8 ps of hold uncertainty at FF the link fails hold by 4 to 30 ps unless the block adds delay behind its west pins.
      - high
      - None needed in the block: the port budgets give every input a minimum delay of 0 from the mean clock arrival of the port registers, so the block adds the delay itself (about 25 ps of delay cells a bit at FF), and a slice's east output leaves no earlier than clock-to-output after that mean. The integration notes state that the top must keep the slices' mean clock arrivals within the block's hold slack of each other.
-     - Sign-off hold at FF with the locked minimum delays (run 06), and the input hold cells by class in runs/06_closure.rst.
+     - Sign-off hold at FF with the locked minimum delays (run 07), and the input hold cells by class in runs/06_closure.rst.
    * - C2
      - An SRAM clock pin may arrive up to 25 ps before its engine's read registers, which takes more than the recursion's 15 ps margin.
      - medium
-     - None in the tree: the recursion check times the path with the SRAM's own clock arrival, so an early SRAM pin shows in its slack, and the route and ECO stages repair the recursion against its margin.
-     - Recursion slack check after routing in run 06.
+     - The clock tree stage puts one BUFx12 ahead of an SRAM clock pin left more than 12 ps early against its unit's registers (nine SRAMs in run 07). The recursion check times the path with the SRAM's own clock arrival, and the route and ECO stages repair the recursion against its margin.
+     - Recursion slack check after routing in run 07, and the recursion report on sign-off's parasitics.
    * - C3
      - A gate inserted from a spare 12 um away adds about 20 ps of wire there and back, more than the recursion's 15 ps; only about 40% of an engine channel lies within the 8 um that the margin allows.
      - medium
@@ -162,14 +162,14 @@ Four changes of the closure work altered the floorplan or the layout's structure
      - The clear-track count could not be recomputed from the plan's figures, and a lower count would put some bits on adjacent tracks.
      - low
      - The specification says the count comes from the grid's own shapes, and the floorplan check fails two bits on adjacent tracks.
-     - Floorplan check in run 06; it fails on a pin moved next to its neighbour.
+     - Floorplan check in run 07. It fails on a pin moved next to its neighbour.
    * - C6
      - The scan flip-flops have only QN, so each codeword bit passes three inversions and needs a fourth cell that the plan did not name.
      - low
      - The specification names the INVx1 after stage 2 and places it with the port buffer in the bit's row.
-     - Equivalence of the final netlist with the RTL (sign-off and the equivalence job) in run 06.
+     - Equivalence of the final netlist with the RTL (sign-off and the equivalence job) in run 07.
    * - C7
      - The reason given for leaving the spare flip-flop without dont_touch did not hold for a flip-flop whose clock is tied.
      - low
      - The specification gives the reason as the tree builder's behaviour with any dont_touch flip-flop, and states that repair leaves the unloaded cell in place.
-     - Size report of run 06: all 658 spare cells present after the ECO stage.
+     - Size report of run 07: all 658 spare cells present after the ECO stage.

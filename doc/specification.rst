@@ -33,21 +33,21 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,562 cells and 12,603 registers, and the placed block holds the cells below (run 06 in runs/, the closure run). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,562 cells and 12,603 registers, and the placed block holds the cells below (run 07 in runs/, the release run). Fill and decap cells are not counted.
 
 =================================================== ========
 cells                                               count
 =================================================== ========
-logic, from synthesis and its remapping by repair   46,652
-repair buffers                                      4,403
-port buffers                                        863
-hold delay cells                                    4,559
-clock tree buffers                                  1,561
+logic, from synthesis and its remapping by repair   47,345
+repair buffers                                      3,535
+port buffers                                        1,200
+hold delay cells                                    3,949
+clock tree buffers                                  1,570
 codeword repeaters                                  512
 spare cells                                         658
 taps and end caps                                   9,711
 SRAM macros                                         16
-placed in all                                       68,935
+placed in all                                       68,496
 =================================================== ========
 
 The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
@@ -140,15 +140,15 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
 
-The tree is built of BUFx12 cells with its wires estimated on M5. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 12 ps ahead of the mean gets one more BUFx12 ahead of it, which adds about 22 ps. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
+The tree is built of BUFx12 cells with its wires estimated on M5. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 12 ps ahead of the mean gets one more BUFx12 ahead of it, which adds about 22 ps, and so does an SRAM clock pin left more than 12 ps ahead of its own unit's registers, since an early SRAM clock takes its time out of the recursion's margin. Nine SRAMs take one in run 07. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
 
-The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 06 in runs/ (commit ``8e11134``):
+The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 07 in runs/ (commit ``adc3f55``):
 
 ====== ====================== =========================== ============================
 corner insertion delay (mean) spread of register arrivals port registers from the mean
 ====== ====================== =========================== ============================
-SS     324 ps                 36 ps                       within 18 ps
-FF     190 ps                 25 ps                       within 10 ps
+SS     314 ps                 45 ps                       within 18 ps
+FF     183 ps                 29 ps                       within 11 ps
 ====== ====================== =========================== ============================
 
 The sign-off command's clocks check on the same layout found a skew of 36 ps and an insertion delay of 324 ps at SS, every port register within 16 ps of the mean, and a clock slew of 29 ps at TT.

@@ -11,8 +11,10 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 03    b6c58fe routed    +26.5     0         +5.3     0         130     9,742    03_first_signoff.rst
 04    b6c58fe routed    +25.3     0         n/a      n/a       n/a     9,742    04_routed_checks.rst
 05    a916c36 sign-off  +23.2     0         +5.0     0         0       9,785    05_signoff_pass.rst
+06    8e11134 sign-off  +19.9     0         +7.1     0         0       9,521    06_closure.rst
+07    6ea939d release   +19.9     0         +7.1     0         0       9,521    07_release.rst
 ===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
 
-The pictures placed.png and routed.png are the flow's own pictures of run 05, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run (run 05).
+The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run (run 06). Runs 06 and 07 are clean clones built into empty folders, and run 07 is the release run at the release bar.
