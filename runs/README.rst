@@ -12,7 +12,7 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 04    b6c58fe routed    +25.3     0         n/a      n/a       n/a     9,742    04_routed_checks.rst
 05    a916c36 sign-off  +23.2     0         +5.0     0         0       9,785    05_signoff_pass.rst
 06    8e11134 sign-off  +19.9     0         +7.1     0         0       9,521    06_closure.rst
-07    6ea939d release   +19.9     0         +7.1     0         0       9,521    07_release.rst
+07    adc3f55 release   +29.0     0         +6.8     0         0       9,517    07_release.rst
 ===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
