@@ -140,6 +140,6 @@ Views readback
 
 ``make check-views`` reads the hand-off views back as the top level will (smd_slice integration notes, section Views). In a first OpenROAD session it times the final netlist flat with its SPEF at SS and FF, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. In a second session it reads the LEF abstract and both timing models behind a wrapper that puts every port on a top port, and times the same figures. It fails when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps at either corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
 
-The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
+The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In run 07 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
 
 It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons, by up to 36 ps, which is why the layout tool writes the models.
