@@ -17,4 +17,4 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
 
-The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run (run 06). Runs 06 and 07 are clean clones built into empty folders, and run 07 is the release run at the release bar.
+The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of run 07, after the release run had passed against run 06's record. Runs 06 and 07 are clean clones built into empty folders, and run 07 is the release run at the release bar.

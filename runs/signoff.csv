@@ -2,15 +2,15 @@ name,figure,value
 smd_slice,bench_cycles,9625
 smd_slice,bench_symbols_per_cycle,4
 smd_slice,bench_tx_latency_cycles,36
-smd_slice,cell_area_um2,9521.32
+smd_slice,cell_area_um2,9517.36
 smd_slice,core_area_um2,35444.6
 smd_slice,die_area_um2,36279.7
 smd_slice,excepted_endpoints,0
 smd_slice,exceptions,2
-smd_slice,hold_slack_ns,0.007142
+smd_slice,hold_slack_ns,0.006841
 smd_slice,period_ns,0.709
-smd_slice,power_mw,96.0005
-smd_slice,setup_slack_ns,0.019916
+smd_slice,power_mw,95.8547
+smd_slice,setup_slack_ns,0.028951
 smd_slice,synth_cells,46562
 smd_slice,timed_endpoints,55626
-smd_slice,wire_length_um,593070
+smd_slice,wire_length_um,595458
