@@ -8,6 +8,7 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan/smd_slice.def
 CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/route/smd_slice.def) $(FLOW_DIR)/place/smd_slice.def)
 CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/route/smd_slice.spef)
 CHECK_SYNTH ?= $(FLOW_DIR)/synth/smd_slice.v
+CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_NETLIST ?= $(CHECK_DIR)/netlists/$(subst /,_,$(basename $(CHECK_DEF))).v
 CHECK_CHAINS ?= $(basename $(CHECK_NETLIST))_chains.f
 CHECK_CASES ?= tests/cases/workload
@@ -71,7 +72,7 @@ check-scan-shift: check-scan $(CHECK_CELLS)
 check-xreset: $(CHECK_CELLS)
 	@status=0; \
 	for design in rtl $(if $(CHECK_SYNTH),synth); do \
-	  if [ $$design = rtl ]; then files="$(sort $(wildcard rtl/*.sv))"; else files="$(CHECK_SYNTH)"; fi; \
+	  if [ $$design = rtl ]; then files="$(CHECK_RTL)"; else files="$(CHECK_SYNTH)"; fi; \
 	  for cycles in $(CHECK_RESET_CYCLES); do \
 	    $(CHECK_MAKE) check-xreset-run CHECK_XRESET_NAME=xreset_$${design}_$${cycles} \
 	      CHECK_XRESET_FILES="$$files" CHECK_XRESET_CYCLES=$$cycles || status=1; \

@@ -2,6 +2,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+EQ_RTL_FILES ?= $(RTL_FILES)
 
 EQ := eqcheck
 EQ_DIR ?= build/eq
@@ -34,11 +35,11 @@ equivalence: eqcheck
 eqcheck-synth:
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST_DB=
 
-$(EQ_REFERENCE): $(RTL_FILES) tools/equivalence.mk
+$(EQ_REFERENCE): $(EQ_RTL_FILES) tools/equivalence.mk
 	@mkdir -p $(@D)
 	@echo "reference: $(@D)/reference.log"
 	@gatesyn ref --top smd_slice --threads $(EQ_THREADS) $(addprefix --lib ,$(EQ_LIBS)) \
-	  $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) \
+	  $(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) --findings $(@D)/findings.txt -o $@ $(EQ_RTL_FILES) \
 	  > $(@D)/reference.log 2>&1 || { tail -5 $(@D)/reference.log; rm -f $@; exit 1; }
 
 # the netlist of a layout database, without its physical cells

@@ -22,3 +22,8 @@ unit-cells:
 ROUTE_HOOK := tools/codeword_route.tcl
 ROUTE_RUN = PRE_GLOBAL_ROUTE_TCL=$(ROUTE_HOOK) $(PNR) -exit
 
+
+# the functional ECO's timing repair, with the layout tool's options that keep
+# the start's cells in place
+ECO_REPAIR_HOOK := tools/eco_repair.tcl
+ECO_RUN = ECO_REPAIR_TCL=$(ECO_REPAIR_HOOK) $(ROUTE_RUN)
