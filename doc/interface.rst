@@ -135,10 +135,10 @@ where ``level_d`` is the chosen level in LSB, ``ring`` is the ring of the candid
 
 For label bit ``k`` of dimension ``d = k / 3``:
 
-- If both levels of dimension ``d`` have the same value ``v`` in bit ``k``, the LLR is +31 for ``v = 0`` and -32 for ``v = 1``.
-- Otherwise ``D = min M over candidates whose bit k is 1 - min M over candidates whose bit k is 0``. The LLR is ``D >>> S`` (arithmetic shift right by the LLR shift ``S``, 0 to 15, which truncates toward minus infinity), saturated to -32 to +31.
+- If both levels of dimension ``d`` have the same value ``v`` in bit ``k``, the LLR is +31 for ``v = 0`` and -31 for ``v = 1``.
+- Otherwise ``D = min M over candidates whose bit k is 1 - min M over candidates whose bit k is 0``. The LLR is ``D >>> S`` (arithmetic shift right by the LLR shift ``S``, 0 to 15, which truncates toward minus infinity), saturated to -31 to +31.
 
-A positive LLR favors 0.
+A positive LLR favors 0. The range is symmetric, so every LLR has its negation in six bits and reads as a sign and a five-bit magnitude. -32 (``6'b100000``) is never output. Release 1.0 saturated to -32 to +31 and gave -32 in three cases: a shifted difference below -32, a shifted difference of exactly -32, and a bit that both levels share with ``v = 1``. Release 1.1 gives -31 in these cases and is otherwise unchanged.
 
 Inverse mapping
 ---------------

@@ -111,6 +111,8 @@ Demapper
 
 Each demap_lane takes one symbol per cycle through seven register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, two stages of minimum trees (eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
 
+The last stage saturates the shifted difference to -31 to +31, and a label bit that both levels share takes +31 for 0 and -31 for 1. No LLR is -32, so each one reads as a sign and a five-bit magnitude (interface document, section Demapping).
+
 Metric widths follow from the level spacing. The second level is at most 88 LSB from the sample (sample -128, second level -40), so a squared distance is at most 7,744 and a candidate's four distances at most 30,976. With a 12-bit prior the metric fits in 16 bits, and the LLR difference in 17 signed bits.
 
 Inverse mapping

@@ -177,6 +177,73 @@ The drains run was written for the ``engine_idle``, ``roots_ready`` and header g
 
 The label-port checks of the drains run were seen to fail on copies under ``build/verify/local``: cases whose marked first beat comes one cycle early (no low cycle after it), a frame marked as open at a close where no close comes (ready high after beat 3), and copies of label_in that see a frame's start one cycle late (two low cycles), that close at once in mid-frame, and that keep the port low while beat 3 is due. A copy of the testbench that never counts a checked frame failed the count at the end of the run. Cases that expect the old contents for the frame one cycle late, or the second root word for the frame between two root writes, failed on the received and the symbol data.
 
+LLR range of release 1.1
+------------------------
+
+Release 1.1 saturates every LLR to -31 to +31 (interface document, section Demapping) and is made as an ECO on the release 1.0 layout. The frozen model, testbench and cases stay as they are. The test changes are a patch, ``eco/llr_symmetric_tests.patch``, which ``make eco-source`` applies after the RTL patch to a copy in ``$(ECO_DIR)/src``. The copy's generator then writes the copy's cases, and every bench run of the copy's design description reads them through ``+cases``. The patch changes the following:
+
+- Model. ``LLR_MIN`` is -31, for saturated differences and shared ones alike. ``llr_terms`` gives the shared value or the shifted difference of each label bit before saturation, which the generator uses to place the cases below. The self-test also checks that the range is symmetric and that a shared one, a difference of -256 and a difference of exactly -32 all give -31.
+- Testbench. ``+cases=DIR`` names the folder of the case files, ``tests/cases`` by default, so the frozen runs still read the committed cases. Any ``fec_llr`` transfer that holds -32 fails, whatever the cases expect. An LLR mismatch also names the first LLR that differs, by lane and label bit, with both values in decimal.
+- Generator. The errors run ends with the directed LLR-limit cases. The run count stays at eight.
+
+Directed LLR-limit cases
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cases take each of the three sources of -32 in release 1.0 in every lane and every label bit, under four settings of the priors and the LLR shift. Each setting is written by packets and followed by a data frame, and its sample beats wait for that frame's last symbol beat. For each setting the generator draws symbols from the run's fixed seed and keeps every symbol that reaches a term not reached before, until each term of the table is reached in each label bit that it names. It stops with an error if 40,000 draws are not enough. The ``n`` symbols of a setting are sent as ``n`` beats, with symbol ``(i + j) mod n`` in lane ``j`` of beat ``i``, so every demapper lane demaps every symbol.
+
+=================== ===== ==================================== ====================== =====
+priors              shift terms in every label bit             terms in amplitude     beats
+                                                               bits only
+=================== ===== ==================================== ====================== =====
+0, 0, 0, 0          0     shared one, below -32, exactly -32                          26
+0, 0, 0, 0          2     shared one, below -32, exactly -32                          26
+0, 33, 1, 0         0     shared one, below -32, exactly -32   -33 and -31            41
+0, 1000, 2000, 4095 6     shared one                           below -32, exactly -32 21
+=================== ===== ==================================== ====================== =====
+
+A shared one is a label bit that both levels of its dimension have set. The other terms are the shifted difference ``D >>> S`` before saturation. Between two levels at shift 0 and with no priors, the difference is a multiple of 32, and it is exactly -32 at 7 LSB from the nearer level. The priors of the third setting give the values on either side of the limit. At shift 2 a difference of -128 is brought to the limit, and at shift 6 the priors bring differences of about -2,000 to it. The two levels of a sign bit (-8 and +8 LSB) have the same amplitude, so the sign bit's difference is ``-32 y`` for a sample ``y`` of 0 to 7, whatever the priors. It cannot reach the limit at a shift of 3 or more, and the last setting asks for the limit in the amplitude bits only.
+
+Results
+^^^^^^^
+
+On the ECO's RTL the design, bench and coverage checks of ``signoff/smd_slice_eco.toml`` pass, and so do all eight runs. The workload run gives 4.000 symbols a cycle, a transmit latency of 36 cycles and 9,625 cycles, as in release 1.0, and the runs take 7,081 to 11,640 cycles. The errors run takes 10,203 cycles, against 9,861 in the frozen run without the directed cases. The runs reach 100% of the lines (639 of 639) and 99.6% of the branches (234 of 235), with the same branch not reached as in release 1.0.
+
+The new testbench and cases were also run on release 1.0's RTL, in a copy with the tests patch alone. Every run fails at the first LLR beat that holds a -32, where the cases expect -31:
+
+=================== ========== ==== =========
+run                 first beat lane label bit
+=================== ========== ==== =========
+workload            0          0    6
+backpressure seed 1 0          0    5
+backpressure seed 2 0          0    5
+stalls              0          0    0
+config              0          0    4
+drains              0          0    1
+errors              10         0    3
+reset               0          0    1
+=================== ========== ==== =========
+
+The workload and errors runs report::
+
+    cycle 5542: fec_llr beat 0: expected 8617e17f07df61f7e185f8617e185f7e122185fc217e18617d085f7df7e16217df7df7df got 8207e07f07df61f7e081f8207e081f7e022081fc207e08207d081f7df7e06207df7df7df, first in lane 0 bit 6: expected -31 got -32
+    cycle 5319: fec_llr beat 10: expected 7df85f7e17df85f7e17df85f7e17df85f7e17df85f7e17df85f7e17df85f7e17df85f7c0 got 7df81f7e07df81f7e07df81f7e07df81f7e07df81f7e07df81f7e07df81f7e07df81f7c0, first in lane 0 bit 3: expected -31 got -32
+
+The simulator stops at the first error, and the directed cases come last in the errors run. They were therefore also run on release 1.0's RTL in a local copy of the testbench with the error limit lifted. All 114 directed beats differ, each lane in 581 LLRs, and every LLR that differs is -32 where -31 is expected. The range check was seen to fail on its own as well. With the committed release 1.0 cases on release 1.0's RTL, the new testbench fails the workload run with ``fec_llr beat 0: LLR -32 in lane 0 bit 6``.
+
+The mutants of the ECO's RTL were drawn by default and with ``--seed`` 1 to 4:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      19 of 20
+1       30 of 30      18 of 20
+2       27 of 30      19 of 20
+3       28 of 30      20 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+Every survivor is one of release 1.0 in the same draw, as listed in section Coverage and mutants, so the ECO adds none. Draws 2 and 4 each place one mutant on the multiplexer that selects an LLR in the last demapper stage, and both are caught.
+
 Running
 -------
 
