@@ -1,8 +1,9 @@
-# The hand-off views as the top reads them. Part block times the final netlist
-# flat with its parasitics and keeps each port's figures; part model reads the
-# LEF abstract and both timing models behind a wrapper, times the same ports
-# and compares. Each part is a session of its own: a netlist linked after
-# another one can inherit the first one's port constraints.
+# The hand-off views as the top reads them, with the kit's LEF and Liberty and
+# no other file. Part block reads every SDC view on its own, then times the
+# final netlist flat with its parasitics and keeps each port's figures; part
+# model reads the LEF abstract and both timing models behind a wrapper, times
+# the same ports and compares. Each part is a session of its own: a netlist
+# linked after another one can inherit the first one's port constraints.
 set part $::env(CHECK_VIEWS_PART)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(CHECK_DIR)/views
@@ -10,35 +11,54 @@ set block_figures $work_dir/block_figures.tsv
 set tolerance 1.0
 file mkdir $work_dir
 
-foreach name {smd_slice.lef smd_slice_SS.lib smd_slice_FF.lib smd_slice.v smd_slice_maxrc.spef smd_slice_minrc.spef
-    smd_slice_func.sdc} {
+set sdc_views {}
+foreach mode {func shift} {
+  foreach tag {SS FF} {
+    lappend sdc_views smd_slice_${mode}_$tag.sdc
+  }
+}
+foreach name [list smd_slice.lef smd_slice_SS.lib smd_slice_FF.lib smd_slice.v smd_slice_maxrc.spef \
+    smd_slice_minrc.spef {*}$sdc_views] {
   if {![file readable $views_dir/$name]} {
     error "views: no $views_dir/$name"
   }
 }
 
-# kit libraries of both corners; openroad takes set_wire_rc and set_dont_use
-# only once a design is linked, and neither serves here
-foreach command {set_wire_rc set_dont_use} {
-  rename $command ${command}_linked
-  proc $command {args} {}
+# kit LEF and Liberty of both corners
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-source flow/setup.tcl
-foreach command {set_wire_rc set_dont_use} {
-  rename $command {}
-  rename ${command}_linked $command
-}
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram7_256x32.lef
 set corners {slow SS fast FF}
+define_corners {*}[dict keys $corners]
+foreach {corner tag} $corners {
+  foreach vt {LVT SLVT} {
+    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_$date.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
+  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+}
 
-# The signed-off constraints with every port at the clock edge, no drivers
-# and no uncertainty, so that a figure is the pin's own time. The derates stay,
-# as at the top: they scale the models' delay arcs, and their checks already
-# hold the block's derated paths.
-set channel [open $views_dir/smd_slice_func.sdc]
-set lines [split [read $channel] \n]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines \
-  {^\s*(set_driving_cell|set_input_delay|set_output_delay|source|set\s+outside)\s}]
+# The SDC of mode func with every port at the clock edge, no drivers and no
+# uncertainty, so that a figure is the pin's own time. The derates stay, as at
+# the top: they scale the models' delay arcs, and their checks already hold the
+# block's derated paths.
+proc port_constraints {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  return [lsearch -all -inline -not -regexp $lines \
+    {^\s*(#|current_design\s|set_driving_cell\s|set_input_delay\s|set_output_delay\s)}]
+}
+set kept [port_constraints $views_dir/smd_slice_func_SS.sdc]
 set port_sdc $work_dir/func_ports.sdc
 set channel [open $port_sdc w]
 puts $channel [join $kept \n]
@@ -46,6 +66,98 @@ puts $channel "set_input_delay 0 -clock clk \[delete_from_list \[all_inputs\] \[
 puts $channel "set_output_delay 0 -clock clk \[all_outputs\]"
 puts $channel "set_clock_uncertainty 0 \[get_clocks clk\]"
 close $channel
+
+# SDC views, each read in a safe interpreter that knows the SDC commands and
+# nothing else. It has no source, so a sourced file reaches unknown like any
+# command that the file does not define itself, and fails.
+set sdc_commands {
+  all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock current_design
+  current_instance delete_from_list get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins
+  get_ports group_path set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency
+  set_clock_sense set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive
+  set_driving_cell set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+  set_ideal_transition set_input_delay set_input_transition set_load set_logic_dc set_logic_one set_logic_zero
+  set_max_area set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout set_max_leakage_power
+  set_max_time_borrow set_max_transition set_min_capacitance set_min_delay set_min_porosity
+  set_min_pulse_width set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number
+  set_propagated_clock set_resistance set_sense set_timing_derate set_units set_wire_load_min_block_size
+  set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+}
+
+# objects stand for their query; a port budget keeps its ports and reference pin
+proc sdc_call {command args} {
+  if {[string match get_* $command] || [string match all_* $command] || $command eq "delete_from_list"} {
+    return [list $command {*}$args]
+  }
+  if {$command in {set_input_delay set_output_delay}} {
+    incr ::sdc_budgets
+    set at [lsearch -exact $args -reference_pin]
+    if {$at < 0} {
+      incr ::sdc_unreferenced
+    } else {
+      set pin [lindex $args $at+1]
+      dict incr ::sdc_pins [expr {[lindex $pin 0] eq "get_pins" ? [lindex $pin end] : $pin}]
+    }
+    set ports [lindex $args end]
+    if {[lindex $ports 0] eq "get_ports"} {
+      lappend ::sdc_ports {*}[lindex $ports end]
+    }
+  }
+  return ""
+}
+proc sdc_unknown {args} {
+  lappend ::sdc_unknown $args
+  return ""
+}
+
+set sdc_failed 0
+set sdc_found {}
+if {$part eq "block"} {
+  foreach name $sdc_views {
+    set sdc_budgets 0
+    set sdc_unreferenced 0
+    set sdc_pins {}
+    set sdc_ports {}
+    set sdc_unknown {}
+    set reader [interp create -safe]
+    foreach command $sdc_commands {
+      $reader alias $command sdc_call $command
+    }
+    $reader alias unknown sdc_unknown
+    set channel [open $views_dir/$name]
+    set text [read $channel]
+    close $channel
+    if {[catch {$reader eval $text} message]} {
+      puts "FAIL: $name does not read on its own: $message"
+      incr sdc_failed
+    }
+    interp delete $reader
+    foreach call [lsort -unique -index 0 $sdc_unknown] {
+      if {[lindex $call 0] eq "source"} {
+        puts "FAIL: $name sources [lindex $call end]"
+      } else {
+        puts "FAIL: $name calls [lindex $call 0], which it does not define"
+      }
+      incr sdc_failed
+    }
+    if {$sdc_budgets == 0} {
+      puts "FAIL: $name sets no port budget"
+      incr sdc_failed
+    }
+    if {$sdc_unreferenced} {
+      puts "FAIL: $name sets $sdc_unreferenced of its $sdc_budgets port budgets without -reference_pin"
+      incr sdc_failed
+    }
+    dict set sdc_found $name [list $sdc_pins [lsort -unique $sdc_ports]]
+    puts "SDC: $name, $sdc_budgets port budgets, reference pin [join [dict keys $sdc_pins] {, }]"
+  }
+
+  # one session times both corners with one set of constraints
+  if {[port_constraints $views_dir/smd_slice_func_FF.sdc] ne $kept} {
+    puts "FAIL: smd_slice_func_SS.sdc and smd_slice_func_FF.sdc differ beyond their port budgets and drivers"
+    incr sdc_failed
+  }
+}
 
 # worst early and late time of a pin against the rising clock, rise and fall
 proc clock_times {command corner pin} {
@@ -97,6 +209,34 @@ proc port_figures {} {
 if {$part eq "block"} {
   read_verilog $views_dir/smd_slice.v
   link_design smd_slice
+
+  # every reference pin a register clock pin, and every budgeted port a port
+  set clock_pins [lmap pin [all_registers -clock_pins] {get_full_name $pin}]
+  dict for {name found} $sdc_found {
+    lassign $found pins ports
+    foreach pin [dict keys $pins] {
+      if {$pin ni $clock_pins} {
+        puts "FAIL: $name counts from $pin, which is no register clock pin of smd_slice.v"
+        incr sdc_failed
+      }
+    }
+    set missing {}
+    foreach port $ports {
+      if {[llength [get_ports -quiet $port]] == 0} {
+        lappend missing $port
+      }
+    }
+    if {[llength $missing]} {
+      puts "FAIL: $name budgets [llength $missing] ports that smd_slice.v lacks, [lindex $missing 0] first"
+      incr sdc_failed
+    }
+  }
+  if {$sdc_failed} {
+    puts "views readback: $sdc_failed faults in the SDC views"
+    puts "check: FAIL"
+    exit 1
+  }
+
   read_spef -corner slow $views_dir/smd_slice_maxrc.spef
   read_spef -corner fast $views_dir/smd_slice_minrc.spef
   read_sdc $port_sdc

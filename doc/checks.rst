@@ -138,8 +138,32 @@ The check was seen to fail on a copy of a routed DEF in which one codeword half'
 Views readback
 --------------
 
-``make check-views`` reads the hand-off views back as the top level will (smd_slice integration notes, section Views). In a first OpenROAD session it times the final netlist flat with its SPEF at SS and FF, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. In a second session it reads the LEF abstract and both timing models behind a wrapper that puts every port on a top port, and times the same figures. It fails when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps at either corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
+``make check-views`` reads the hand-off views back as the top level will (smd_slice integration notes, section Views). Besides the views it reads only the kit's LEF and Liberty of both corners, and no file under ``constraints/``, of the sign-off installation or of the flow. A trace of the files that its two OpenROAD sessions opened on the views of the release 1.0 layout showed the views, the kit's LEF and Liberty, the check's script and its own work files, and nothing else.
+
+The first session reads each of the four SDC views, of modes func and shift at SS and FF, in a safe Tcl interpreter that knows the SDC commands and nothing else. That interpreter has no ``source``, so a sourced file reaches the unknown-command handler like any command that the file does not define itself. With the final netlist linked, the session then looks up every reference pin and every port that a budget names. It fails when an SDC view
+
+- sources a file, calls a command that is neither an SDC command nor a proc of its own, or stops with an error,
+- sets no port budget, or sets a port budget without ``-reference_pin``,
+- counts a budget from a pin that is not a register clock pin of the netlist, or budgets a port that the netlist lacks.
+
+It also fails when the SS and FF views of mode func differ in anything but their comments, port budgets and drivers, because one session times both corners with one set of constraints.
+
+The same session then times the final netlist flat with its SPEF at SS and FF, with the SS view of mode func less its port budgets and drivers, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. In a second session it reads the LEF abstract and both timing models behind a wrapper that puts every port on a top port, and times the same figures. It fails when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps at either corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
 
 The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In run 07 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
 
 It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons, by up to 36 ps, which is why the layout tool writes the models.
+
+On the views of the release 1.0 layout it failed on four copies with one SDC view changed:
+
+======================================================== ==========================================================
+SDC view changed                                         failures
+======================================================== ==========================================================
+func at SS, ``source /opt/signoff/sdc.tcl`` added        the source line, and SS and FF of mode func differ
+shift at FF, ``-reference_pin`` taken off one output     one of 3,364 budgets without ``-reference_pin``
+func at SS, a copy of ``constraints/func.sdc``           the source line, ``at_mean_arrival`` undefined, 16 of 16
+                                                         budgets without ``-reference_pin``, SS and FF differ
+func at FF, reference pin moved to the register's D pin  no register clock pin
+======================================================== ==========================================================
+
+A copy whose SDC view of mode shift at SS defines and calls a proc of its own passed.

@@ -17,7 +17,7 @@ foreach command {set_wire_rc set_dont_use} {
 }
 source [file dirname [info script]]/views_head.tcl
 
-read_def $::env(RESULTS_DIR)/eco/smd_slice.def
+read_def $::env(VIEWS_LAYOUT)/smd_slice.def
 foreach call $held_calls {
   {*}$call
 }
