@@ -17,6 +17,16 @@ export SDC_FILE := constraints/func.sdc
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
+# release 1.1 is an ECO on the release 1.0 layout: the frozen RTL, bench and
+# model stay as they are, and the patches in eco/ go to a copy of them
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py)) tests/gen_cases.py \
+  $(sort $(wildcard tb/*.sv tb/models/*.sv))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
 .PHONY: synth floorplan place cts route gds eco flow-gate clean FORCE
 .DELETE_ON_ERROR:
 
@@ -115,34 +125,65 @@ clean:
 
 FORCE:
 
-# continuous integration
+# continuous integration, of release 1.1: the ECO's function, the start
+# layout through placement and routing, the ECO on it, and its checks
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/smd_slice.toml
+SIGNOFF_CONFIG := signoff/smd_slice_eco.toml
+SIGNOFF_VARS = -D eco=$(ECO_DIR) -D start=$(FLOW_DIR)
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan check-scan gds flow-gate equivalence
+CI_STEPS := ci-function place ci-early check-floorplan check-scan gds functional-eco eco-gds eco-gate \
+  eco-layout-checks eco-equivalence
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early eco-gate eco-layout-checks eco-equivalence
 
 ci:
 	@sh checks/run_steps.sh $(CI_STEPS)
 
-ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+ci-function: eco-source
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(CI_LAYOUT_DEF)
+ci-early: place eco-source
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
 
-# the whole sign-off at the release bar, at which nothing may stay open: the
-# layout to GDS, the sign-off command and the own checks
+# the ECO's layout against the flow's own bars and signoff/pending
+eco-gate: $(ECO_DIR)/layout/smd_slice.odb
+	python3 flow/gate.py --stage functional_eco --results $(ECO_DIR) --def $(ECO_DIR)/layout/smd_slice.def \
+	  --pending signoff/pending
+
+# the own checks, on the ECO's layout, netlist and RTL
+ECO_CHECK_VARS = CHECK_DEF=$(ECO_DIR)/layout/smd_slice.def CHECK_SPEF=$(ECO_DIR)/layout/smd_slice.spef \
+  CHECK_SYNTH=$(ECO_DIR)/synth/smd_slice.v CHECK_RTL="$(ECO_RTL_FILES)" CHECK_CASES=$(ECO_SRC)/tests/cases/workload
+
+eco-layout-checks: $(ECO_DIR)/layout/smd_slice.odb
+	@$(MAKE) --no-print-directory check-floorplan check-scan $(ECO_CHECK_VARS)
+
+# the ECO's netlist against the new RTL
+eco-equivalence: $(ECO_DIR)/layout/smd_slice.odb
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST_DB=$(ECO_DIR)/layout/smd_slice.odb EQ_DIR=$(ECO_DIR)/eq \
+	  EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(ECO_DIR)/synth/stages
+
+# the whole sign-off of release 1.1 at the release bar, at which nothing may
+# stay open: the start layout, the ECO to GDS, the views, the sign-off command
+# and the own checks
 .PHONY: signoff record
-signoff: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --release --out build/signoff/smd_slice
-	@$(MAKE) -k --no-print-directory check-all check-views
+signoff: eco-gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice-eco
+	@$(MAKE) -k --no-print-directory check-all check-views $(ECO_CHECK_VARS)
+
+# release 1.0, the ECO's start, signed off as it was released, with its views
+# in build/flow/views
+RELEASE_1_0_VARS = VIEWS_LAYOUT=$(FLOW_DIR)/eco VIEWS_GDS=$(FLOW_DIR)/final/smd_slice.gds VIEWS_DIR=$(FLOW_DIR)/views
+
+.PHONY: signoff-1.0
+signoff-1.0: gds
+	@$(MAKE) --no-print-directory views $(RELEASE_1_0_VARS)
+	$(SIGNOFF) run signoff/smd_slice.toml -D flow=$(FLOW_DIR) --release --out build/signoff/smd_slice
+	@$(MAKE) -k --no-print-directory check-all check-views $(RELEASE_1_0_VARS) CHECK_DIR=build/checks_1.0
 
 # renews runs/signoff.csv from a whole run; commit the file afterwards
-record: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --record --out build/signoff/record
+record: eco-gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --record --out build/signoff/record
 
 # the small pictures committed under runs/, reduced from the flow's own
 .PHONY: pictures
@@ -150,10 +191,11 @@ pictures: place route
 	convert $(FLOW_DIR)/placed.png -resize 600x -colors 32 runs/placed.png
 	convert $(FLOW_DIR)/routed.png -resize 600x -colors 48 runs/routed.png
 
-# hand-off views of the final layout, and the views read back as the top will
-VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
-VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
-VIEWS_DIR := $(FLOW_DIR)/views
+# hand-off views of the final layout, release 1.1's, and the views read back
+# as the top will
+VIEWS_LAYOUT ?= $(ECO_DIR)/layout
+VIEWS_GDS ?= $(VIEWS_LAYOUT)/smd_slice.gds
+VIEWS_DIR := $(ECO_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib .v _pg.v _maxrc.spef _minrc.spef \
   _func_SS.sdc _func_FF.sdc _shift_SS.sdc _shift_FF.sdc _recursion.rpt)
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
@@ -206,3 +248,79 @@ check-views: $(VIEWS)
 # the pin table of the integration notes, from the final DEF
 pin-table: $(VIEWS_LAYOUT)/smd_slice.def
 	python3 flow/pin_table.py --def $< --doc doc/integration.rst
+
+# release 1.1: the patched copy, whose design.json names the copied files
+
+# as run, with the ECO's own logs
+define eco_run
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "$(1): $(ECO_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	$(2) > $(ECO_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
+endef
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_STAMPS)/source: $(ECO_SOURCES) $(ECO_PATCHES) eco/design.py FORCE
+	$(stamp)
+
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/source
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON_EXE) $(ECO_SRC)/tests/gen_cases.py
+	$(PYTHON_EXE) eco/design.py --src $(ECO_SRC) $(ECO_SRC)/design.json > $@.new
+	mv $@.new $@
+
+$(ECO_RTL_FILES): $(ECO_SRC)/design.json
+
+# the new RTL, synthesized as the release was
+eco-synth: $(ECO_DIR)/synth/smd_slice.v
+
+$(ECO_STAMPS)/synth: $(ECO_SRC)/design.json $(ECO_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE) FORCE
+	$(stamp)
+
+$(ECO_DIR)/synth/smd_slice.v: $(ECO_STAMPS)/synth
+	@mkdir -p $(ECO_DIR)/reports
+	$(call eco_run,synth,REPORTS_DIR=$(ECO_DIR)/reports $(SYNTH_RUN) $(ECO_DIR) $(ECO_RTL_FILES))
+
+# the functional patch: the new netlist's cones of the changed registers, cut
+# where they meet the start layout's logic
+ECO_START ?= $(FLOW_DIR)
+ECO_LIBS = $(EQ_LIBS)
+
+.PHONY: functional-eco eco-gds
+
+$(ECO_DIR)/start/smd_slice.v: $(ECO_START)/eco/smd_slice.odb flow/netlist.tcl
+	$(call eco_run,start_netlist,NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) flow/netlist.tcl)
+
+$(ECO_STAMPS)/patch: $(ECO_DIR)/start/smd_slice.v $(ECO_DIR)/synth/smd_slice.v flow/eco_patch.py FORCE
+	$(stamp)
+
+$(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/patch.txt &: $(ECO_STAMPS)/patch
+	@mkdir -p $(ECO_DIR)/patch
+	$(call eco_run,patch,$(PYTHON_EXE) flow/eco_patch.py --start $(ECO_DIR)/start/smd_slice.v \
+	  --new $(ECO_DIR)/synth/smd_slice.v $(addprefix --lib ,$(ECO_LIBS)) --hold scan_enable=0 \
+	  --tcl $(ECO_DIR)/patch/patch.tcl --report $(ECO_DIR)/patch/patch.txt)
+
+# the patch on the routed start, placed beside its logic and routed
+functional-eco: $(ECO_DIR)/layout/smd_slice.odb
+
+$(ECO_STAMPS)/layout: $(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/patch.txt $(ECO_START)/eco/smd_slice.odb \
+  $(ECO_START)/eco/smd_slice.spef eco/release_1.0.sha256 $(SDC_FILE) flow/setup.tcl flow/clocks.tcl flow/codeword.tcl \
+  flow/functional_eco.tcl flow/views_recursion.tcl flow/final_reports.tcl $(ROUTE_HOOK) $(ECO_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(ECO_DIR)/layout/smd_slice.odb $(ECO_DIR)/layout/smd_slice.def $(ECO_DIR)/layout/smd_slice.spef &: $(ECO_STAMPS)/layout
+	$(call eco_run,functional_eco,ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) ECO_START_HASH=eco/release_1.0.sha256 \
+	  ECO_PATCH_TCL=$(ECO_DIR)/patch/patch.tcl ECO_PATCH_REPORT=$(ECO_DIR)/patch/patch.txt \
+	  REPORTS_DIR=$(ECO_DIR)/reports $(ECO_RUN) flow/functional_eco.tcl)
+
+eco-gds: $(ECO_DIR)/layout/smd_slice.gds
+
+$(ECO_DIR)/layout/smd_slice.gds: $(ECO_DIR)/layout/smd_slice.def flow/gds.py
+	$(call eco_run,gds,$(PYTHON_EXE) flow/gds.py --def $< --platform $(PLATFORM_DIR) --out $@)

@@ -229,3 +229,14 @@ Vt
 --
 
 LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the cells.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes the LLR saturation to -31 to +31 (section Demapper) and is made as a functional ECO on the routed layout of release 1.0, whose placement, clock tree and pins it keeps. The frozen RTL, bench, model and case generator stay in rtl/, tb/, model/ and tests/ as release 1.0 has them, so that ``make`` rebuilds the release 1.0 layout as the ECO's start. The change is held as patches in eco/ (``llr_symmetric_rtl.patch`` for rtl/demap_lane.sv, ``llr_symmetric_tests.patch`` for the model, the case generator and the bench), which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy's design.json names the copied files, and its bench reads the cases that the copy's generator writes.
+
+The ECO stage (``make functional-eco``, flow/functional_eco.tcl) works on the start's final database and stops unless the sha256 of its DEF equals the one recorded for release 1.0 in eco/release_1.0.sha256. The patch comes from the new RTL, synthesized as the release was (``make eco-synth``). flow/eco_patch.py simulates the start's netlist and the new one on the same random values at every register, port and SRAM output, with ``scan_enable`` held low, and finds the registers whose next state differs: bit 0 of each of the 48 LLRs, since every other bit keeps its function. It then walks the new netlist's fan-in of those registers back from their D pins and cuts it at every net that Z3 proves equal to a start net, or to its complement through one inverter, so that the patch holds only gates that the start lacks. A cut may join any start net proved equal to it, and the stage picks the one with a pin nearest to the new cell, at 3 um for each load the net already drives. The D pins of the changed registers move to the patch, and the gates that drove only their old inputs are swept.
+
+A patch goes on spare cells, as a metal-only change, only if the spares within 25 um of the changed registers, the size of a spare tile, hold a cell of each function that it needs. Otherwise the new cells are placed in free sites beside their logic, and a spare of the same function takes a new cell's place where it stands nearer to the cell's logic than the free site. Each new cell starts at the mean place of the pins on its nets and is legalized with every start cell locked. Timing repair then changes only new cells, with every start cell locked and held by dont_touch, and with every net held that is neither on the patch nor in its fan-in. A second repair on the extracted wires follows if the worst setup slack at SS is under 10 ps after the first route. The stage stops if any start cell has moved or changed master, reroutes only the nets whose pins changed, and fills the rows again.
+
+The ECO's sign-off configuration, signoff/smd_slice_eco.toml, has the limits of release 1.0 and a ``[frozen]`` table against the start's DEF that keeps its ports, pins, pin order, outline, placement and clock tree. Only the swept gates are excepted. The counts, distances and timing of the ECO of release 1.1 are given in its run record (run 08).

@@ -76,11 +76,12 @@ def main():
     parser.add_argument("--stage", default="eco")
     parser.add_argument("--results", type=Path, default=Path("build/flow"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--def", dest="def_file", type=Path, help="the layout, if not in the stage's folder")
     args = parser.parse_args()
 
     found = []
     figures_file = args.results / "reports" / f"{args.stage}_figures.txt"
-    def_file = args.results / args.stage / f"{DESIGN}.def"
+    def_file = args.def_file or args.results / args.stage / f"{DESIGN}.def"
     for path in (figures_file, def_file):
         if not path.exists():
             found.append(("missing", f"{path} is missing"))
