@@ -166,9 +166,13 @@ eco-equivalence: $(ECO_DIR)/layout/smd_slice.odb
 # the whole sign-off of release 1.1 at the release bar, at which nothing may
 # stay open: the start layout, the ECO to GDS, the views, the sign-off command
 # and the own checks
-.PHONY: signoff record
+.PHONY: signoff record check-release
 signoff: eco-gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice-eco
+	@$(MAKE) --no-print-directory check-release
+
+# the own checks and the views readback on release 1.1
+check-release:
 	@$(MAKE) -k --no-print-directory check-all check-views $(ECO_CHECK_VARS)
 
 # release 1.0, the ECO's start, signed off as it was released, with its views

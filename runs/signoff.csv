@@ -14,3 +14,18 @@ smd_slice,setup_slack_ns,0.028951
 smd_slice,synth_cells,46562
 smd_slice,timed_endpoints,55626
 smd_slice,wire_length_um,595458
+smd_slice-eco,bench_cycles,9625
+smd_slice-eco,bench_symbols_per_cycle,4
+smd_slice-eco,bench_tx_latency_cycles,36
+smd_slice-eco,cell_area_um2,9575.43
+smd_slice-eco,core_area_um2,35444.6
+smd_slice-eco,die_area_um2,36279.7
+smd_slice-eco,excepted_endpoints,0
+smd_slice-eco,exceptions,2
+smd_slice-eco,hold_slack_ns,0.006841
+smd_slice-eco,period_ns,0.709
+smd_slice-eco,power_mw,96.0419
+smd_slice-eco,setup_slack_ns,0.025009
+smd_slice-eco,synth_cells,46142
+smd_slice-eco,timed_endpoints,55626
+smd_slice-eco,wire_length_um,610486
