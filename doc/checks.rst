@@ -3,7 +3,7 @@ smd_slice project checks
 
 smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Six short checks of the project's own hold the layout, the netlists and the reset behaviour to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset and Scan). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
 
-The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails.
+The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them on the layout of release 1.1, with the variables below set to the ECO's DEF, SPEF and netlist in ``build/eco``, the patched RTL and its cases (``ECO_CHECK_VARS`` in the Makefile), and ``make signoff-1.0`` on the layout of release 1.0.
 
 ================= ======================================== ===========================================
 target            script                                   default input
@@ -27,6 +27,7 @@ CHECK_DEF             ``build/flow/route/smd_slice.def``, else ``build/flow/plac
 CHECK_FLOORPLAN_DEF   ``build/flow/floorplan/smd_slice.def``
 CHECK_SPEF            ``build/flow/route/smd_slice.spef`` when it exists
 CHECK_SYNTH           ``build/flow/synth/smd_slice.v`` (empty for the RTL alone)
+CHECK_RTL             ``rtl/*.sv``
 CHECK_CASES           ``tests/cases/workload``
 CHECK_RESET_CYCLES    ``1 6``
 ===================== ==================================================================
@@ -134,6 +135,17 @@ setup and hold                no negative slack at SS or FF in the flow's own ti
 The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 131 ps in the sign-off extraction. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
 
 The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.
+
+ECO stage
+---------
+
+The functional ECO of release 1.1 (smd_slice specification, section Release 1.1 ECO) holds three checks of its own in flow/functional_eco.tcl, and ``make eco-gate`` holds its layout to the bars of the flow gate above (``--stage functional_eco`` with the ECO's DEF).
+
+- Start. Before it reads the database, the stage compares the sha256 of the start's DEF with the one in eco/release_1.0.sha256, which is the hash of run 07's final DEF, and stops on any difference. It was seen to stop on a copy of that file with another hash.
+- Spares. The stage counts the patch's gates by function against the spare cells of that function within 25 um of the changed registers. If the spares would hold the whole patch, the ECO has to be metal-only, and the stage stops with that message, since it adds cells.
+- Start cells. After each legalization the stage compares every start cell's place and master with the start, and stops if any differs. An earlier version of the stage, which held the start cells by dont_touch but did not lock them, stopped on four start cells that timing repair had shifted by one to three sites.
+
+flow/eco_patch.py stops if a register of the new netlist is not in the start, if a net that begins a cone (register, port or SRAM output) matches no start net, or if Z3 gives any answer but sat or unsat. Every cut is proved before it is made, and the patched netlist is proved equal to the new RTL by sign-off's ``equiv`` and ``rtl`` checks and by the equivalence job (``make eco-equivalence``).
 
 Views readback
 --------------

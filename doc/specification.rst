@@ -50,7 +50,7 @@ SRAM macros                                         16
 placed in all                                       68,496
 =================================================== ========
 
-The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
+The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist. The ECO of release 1.1 (run 09) sweeps 64 logic cells and adds 625, which the split counts by their cells among the repair buffers (520) and the delay cells (105), for 69,057 placed in all.
 
 Transmit
 --------

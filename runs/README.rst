@@ -13,8 +13,10 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 05    a916c36 sign-off  +23.2     0         +5.0     0         0       9,785    05_signoff_pass.rst
 06    8e11134 sign-off  +19.9     0         +7.1     0         0       9,521    06_closure.rst
 07    adc3f55 release   +29.0     0         +6.8     0         0       9,517    07_release.rst
+08    b29f84a ECO       +25.0     0         +6.8     0         0       9,575    08_eco_record.rst
+09    7326ec6 release   +25.0     0         +6.8     0         0       9,575    09_release_1_1.rst
 ===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
 
-The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of run 07, after the release run had passed against run 06's record. Runs 06 and 07 are clean clones built into empty folders, and run 07 is the release run at the release bar.
+The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. Release 1.1 keeps that layout but for the ECO's 625 new and 64 swept cells in the demapper lanes. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of run 07, after the release run had passed against run 06's record. Runs 06 to 09 are clean clones built into empty folders. Run 07 is the release run of release 1.0 and run 09 that of release 1.1, both at the release bar. Runs 08 and 09 start from the release 1.0 layout that the frozen files rebuild and run the functional ECO on it; runs/signoff.csv gained the rows of ``smd_slice-eco`` from run 08's ``--record`` run.
