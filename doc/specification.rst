@@ -239,4 +239,4 @@ The ECO stage (``make functional-eco``, flow/functional_eco.tcl) works on the st
 
 A patch goes on spare cells, as a metal-only change, only if the spares within 25 um of the changed registers, the size of a spare tile, hold a cell of each function that it needs. Otherwise the new cells are placed in free sites beside their logic, and a spare of the same function takes a new cell's place where it stands nearer to the cell's logic than the free site. Each new cell starts at the mean place of the pins on its nets and is legalized with every start cell locked. Timing repair then changes only new cells, with every start cell locked and held by dont_touch, and with every net held that is neither on the patch nor in its fan-in. A second repair on the extracted wires follows if the worst setup slack at SS is under 10 ps after the first route. The stage stops if any start cell has moved or changed master, reroutes only the nets whose pins changed, and fills the rows again.
 
-The ECO's sign-off configuration, signoff/smd_slice_eco.toml, has the limits of release 1.0 and a ``[frozen]`` table against the start's DEF that keeps its ports, pins, pin order, outline, placement and clock tree. Only the swept gates are excepted. The counts, distances and timing of the ECO of release 1.1 are given in its run record (run 08).
+The ECO's sign-off configuration, signoff/smd_slice_eco.toml, has the limits of release 1.0 and a ``[frozen]`` table against the start's DEF that keeps its ports, pins, pin order, outline, placement and clock tree. Only the swept gates are excepted. The counts, distances and timing of the ECO of release 1.1 are given in the record of its release run (run 09).
