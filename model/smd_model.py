@@ -25,7 +25,7 @@ STATUS_OVER_CAP = 1
 STATUS_INDEX_ERROR = 2
 
 LLR_MAX = 31
-LLR_MIN = -32
+LLR_MIN = -31
 
 
 def mask(bits):
@@ -357,8 +357,9 @@ def level_pair(y):
     return nearest, second
 
 
-def demap_symbol(state, samples):
-    """Four signed samples -> twelve LLRs, label bit order."""
+def llr_terms(state, samples):
+    """Four signed samples -> twelve (shared, value) pairs, label bit order: the bit that both
+    levels share, or the shifted metric difference before saturation."""
     pairs = [level_pair(y) for y in samples]
     metrics = []
     for choice in range(16):
@@ -369,18 +370,28 @@ def demap_symbol(state, samples):
         metric = sum((samples[d] - level_lsb(levels[d])) ** 2 for d in range(4))
         metric += state.priors[RING_OF_PATTERN[pattern_of_label(label)]]
         metrics.append((label, metric))
-    llrs = []
+    terms = []
     for k in range(12):
         d = k // 3
         bit_nearest = field(gray(pairs[d][0]), k % 3, 1)
         bit_second = field(gray(pairs[d][1]), k % 3, 1)
         if bit_nearest == bit_second:
-            llrs.append(LLR_MAX if bit_nearest == 0 else LLR_MIN)
+            terms.append((True, bit_nearest))
             continue
         best_one = min(m for label, m in metrics if field(label, k, 1))
         best_zero = min(m for label, m in metrics if not field(label, k, 1))
-        llr = (best_one - best_zero) >> state.shift
-        llrs.append(min(max(llr, LLR_MIN), LLR_MAX))
+        terms.append((False, (best_one - best_zero) >> state.shift))
+    return terms
+
+
+def demap_symbol(state, samples):
+    """Four signed samples -> twelve LLRs, label bit order."""
+    llrs = []
+    for shared, value in llr_terms(state, samples):
+        if shared:
+            llrs.append(LLR_MAX if value == 0 else LLR_MIN)
+        else:
+            llrs.append(min(max(value, LLR_MIN), LLR_MAX))
     return llrs
 
 
@@ -508,6 +519,11 @@ def selftest():
         for b in range(3):
             llr = llrs[3 * d + b]
             assert (llr > 0) == (field(gray(level), b, 1) == 0)
+
+    # symmetric range: shared ones, a difference of -256 and one of exactly -32 all give -31
+    assert LLR_MIN == -LLR_MAX
+    assert llr_terms(state, [8, 24, 31, 0])[3:8] == [(True, 1), (False, -256), (True, 1), (True, 1), (False, -32)]
+    assert demap_symbol(state, [8, 24, 31, 0])[1:8] == [-31] * 7
 
     print("smd_model self-test passed")
 

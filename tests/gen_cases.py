@@ -893,7 +893,65 @@ def errors():
         run.packet(m.TARGET_SHIFT, 0, shift)
         marker = run.settle()
         run.sample_beats(sweep_beats(), gate=marker)
+
+    limit_cases(run)
     return run
+
+
+# LLR terms that give -32 in release 1.0, and their neighbours
+LIMIT_TERMS = {
+    "shared one": lambda shared, value: shared and value == 1,
+    "below": lambda shared, value: not shared and value < -32,
+    "just below": lambda shared, value: not shared and value == -33,
+    "exact": lambda shared, value: not shared and value == -32,
+    "inside": lambda shared, value: not shared and value == -31,
+}
+
+# priors, shift, the terms for every label bit and those for the amplitude bits alone; the
+# sign bit sees no prior, since its two levels have the same amplitude, so its difference is
+# -32 y and never reaches the limit at a shift of 3 or more
+LIMIT_SETTINGS = [
+    ((0, 0, 0, 0), 0, ("shared one", "below", "exact"), ()),
+    ((0, 0, 0, 0), 2, ("shared one", "below", "exact"), ()),
+    ((0, 33, 1, 0), 0, ("shared one", "below", "exact"), ("just below", "inside")),
+    ((0, 1000, 2000, 4095), 6, ("shared one",), ("below", "exact")),
+]
+
+
+def limit_symbols(state, wanted, rng):
+    """Symbols whose LLRs take every (label bit, term) pair wanted."""
+    symbols = []
+    missing = set(wanted)
+    for _ in range(40000):
+        if not missing:
+            break
+        samples = [rng.randrange(-128, 128) for _ in range(4)]
+        terms = m.llr_terms(state, samples)
+        hit = {(k, name) for k, name in missing if LIMIT_TERMS[name](*terms[k])}
+        if hit:
+            symbols.append(samples)
+            missing -= hit
+    assert not missing, sorted(missing)
+    return symbols
+
+
+def limit_cases(run):
+    """Each setting's symbols, rotated so that every lane demaps every one of them."""
+    for priors, shift, every_bit, amplitude_bits in LIMIT_SETTINGS:
+        gate = run.gate("sample")
+        run.packet(m.TARGET_PRIORS, 0, m.priors_data(priors), gate=gate)
+        run.packet(m.TARGET_SHIFT, 0, shift)
+        marker = run.settle()
+        wanted = [(k, name) for k in range(12) for name in every_bit]
+        wanted += [(k, name) for k in range(12) if k % 3 != 2 for name in amplitude_bits]
+        symbols = limit_symbols(run.state, wanted, run.rng)
+        beats = []
+        for i in range(len(symbols)):
+            values = []
+            for j in range(m.LANES):
+                values += symbols[(i + j) % len(symbols)]
+            beats.append(m.sample_beat(values))
+        run.sample_beats(beats, gate=marker)
 
 
 def reset_run():
