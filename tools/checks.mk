@@ -5,8 +5,8 @@ OPENROAD ?= openroad
 
 CHECK_DIR ?= build/checks
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan/smd_slice.def
-CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/route/smd_slice.def) $(FLOW_DIR)/place/smd_slice.def)
-CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/route/smd_slice.spef)
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/route/smd_slice.def) $(FLOW_DIR)/place/smd_slice.def)
+CHECK_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/eco/smd_slice.spef $(FLOW_DIR)/route/smd_slice.spef))
 CHECK_SYNTH ?= $(FLOW_DIR)/synth/smd_slice.v
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_NETLIST ?= $(CHECK_DIR)/netlists/$(subst /,_,$(basename $(CHECK_DEF))).v
