@@ -17,16 +17,6 @@ export SDC_FILE := constraints/func.sdc
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
-# release 1.1 is an ECO on the release 1.0 layout: the frozen RTL, bench and
-# model stay as they are, and the patches in eco/ go to a copy of them
-ECO_DIR ?= build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py)) tests/gen_cases.py \
-  $(sort $(wildcard tb/*.sv tb/models/*.sv))
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
-
 .PHONY: synth floorplan place cts route gds eco flow-gate clean FORCE
 .DELETE_ON_ERROR:
 
@@ -53,9 +43,12 @@ ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/ec
   flow/final_reports.tcl $(ROUTE_HOOK)
 GDS_INPUTS := $(FLOW_DIR)/eco/smd_slice.def flow/gds.py
 
+# The stamp also holds the hash of the stage's recipe, as make expands it, so
+# that a changed rule or tool variable runs the stage again.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); $(TOOL_VERSIONS); } > $@.new 2>&1
+	$(shell mkdir -p $(@D))
+	$(file >$@.recipe,$(recipe_$(notdir $@)))
+	@{ sha256sum $(filter-out FORCE,$^) $@.recipe; $(TOOL_VERSIONS); } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -83,38 +76,48 @@ define run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOG_DIR)/times.txt
 endef
 
+# stage recipes, used by their rules and hashed into their stamps
+recipe_synth = $(call run,synth,$(SYNTH_RUN) $(FLOW_DIR) $(RTL_FILES))
+recipe_floorplan = $(call run,floorplan,$(PNR_RUN) flow/floorplan.tcl)
+recipe_place = $(call run,place,$(PNR_RUN) flow/place.tcl)
+recipe_cts = $(call run,cts,$(PNR_RUN) flow/cts.tcl)
+recipe_route = $(call run,route,$(ROUTE_RUN) flow/route.tcl)
+recipe_eco = $(call run,eco,$(ROUTE_RUN) flow/eco.tcl)
+# the routed layout with the kit's cell layouts; the SRAMs have none
+recipe_gds = $(call run,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/eco/smd_slice.def --platform $(PLATFORM_DIR) \
+  --out $(FLOW_DIR)/final/smd_slice.gds)
+
 $(FLOW_DIR)/synth/smd_slice.v: $(STAMP_DIR)/synth
-	$(call run,synth,$(SYNTH_RUN) $(FLOW_DIR) $(RTL_FILES))
+	$(recipe_synth)
 
 $(FLOW_DIR)/floorplan/smd_slice.odb: $(STAMP_DIR)/floorplan
-	$(call run,floorplan,$(PNR_RUN) flow/floorplan.tcl)
+	$(recipe_floorplan)
 
 $(FLOW_DIR)/place/smd_slice.odb: $(STAMP_DIR)/place
-	$(call run,place,$(PNR_RUN) flow/place.tcl)
+	$(recipe_place)
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/place/smd_slice.odb flow/picture.tcl
 	$(call run,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place/smd_slice.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl)
 
 $(FLOW_DIR)/cts/smd_slice.odb: $(STAMP_DIR)/cts
-	$(call run,cts,$(PNR_RUN) flow/cts.tcl)
+	$(recipe_cts)
 
 $(FLOW_DIR)/route/smd_slice.odb: $(STAMP_DIR)/route
-	$(call run,route,$(ROUTE_RUN) flow/route.tcl)
+	$(recipe_route)
 
 $(FLOW_DIR)/routed.png: $(FLOW_DIR)/route/smd_slice.odb flow/routed_picture.tcl
 	$(call run,routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/route/smd_slice.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/routed_picture.tcl)
 
 $(FLOW_DIR)/eco/smd_slice.odb: $(STAMP_DIR)/eco
-	$(call run,eco,$(ROUTE_RUN) flow/eco.tcl)
+	$(recipe_eco)
 
-$(FLOW_DIR)/eco/smd_slice.def: $(FLOW_DIR)/eco/smd_slice.odb
+$(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef: $(FLOW_DIR)/eco/smd_slice.odb
 
-# the routed layout with the kit's cell layouts; the SRAMs have none
 $(FLOW_DIR)/final/smd_slice.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(@D)
-	$(call run,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/eco/smd_slice.def --platform $(PLATFORM_DIR) --out $@)
+	$(recipe_gds)
 
 # the routed layout against the flow's own bars and signoff/pending
 flow-gate: $(FLOW_DIR)/eco/smd_slice.odb
@@ -125,68 +128,38 @@ clean:
 
 FORCE:
 
-# continuous integration, of release 1.1: the ECO's function, the start
-# layout through placement and routing, the ECO on it, and its checks
+# continuous integration: the function, the layout through placement and
+# routing, its checks and the routed netlist's equivalence
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/smd_slice_eco.toml
-SIGNOFF_VARS = -D eco=$(ECO_DIR) -D start=$(FLOW_DIR)
+SIGNOFF_CONFIG := signoff/smd_slice.toml
+SIGNOFF_VARS = -D flow=$(FLOW_DIR)
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan check-scan gds functional-eco eco-gds eco-gate \
-  eco-layout-checks eco-equivalence
+CI_STEPS := ci-function place ci-early check-floorplan check-scan gds flow-gate equivalence
 
-.PHONY: ci ci-function ci-early eco-gate eco-layout-checks eco-equivalence
+.PHONY: ci ci-function ci-early
 
 ci:
 	@sh checks/run_steps.sh $(CI_STEPS)
 
-ci-function: eco-source
+ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-ci-early: place eco-source
+ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
 
-# the ECO's layout against the flow's own bars and signoff/pending
-eco-gate: $(ECO_DIR)/layout/smd_slice.odb
-	python3 flow/gate.py --stage functional_eco --results $(ECO_DIR) --def $(ECO_DIR)/layout/smd_slice.def \
-	  --pending signoff/pending
-
-# the own checks, on the ECO's layout, netlist and RTL
-ECO_CHECK_VARS = CHECK_DEF=$(ECO_DIR)/layout/smd_slice.def CHECK_SPEF=$(ECO_DIR)/layout/smd_slice.spef \
-  CHECK_SYNTH=$(ECO_DIR)/synth/smd_slice.v CHECK_RTL="$(ECO_RTL_FILES)" CHECK_CASES=$(ECO_SRC)/tests/cases/workload
-
-eco-layout-checks: $(ECO_DIR)/layout/smd_slice.odb
-	@$(MAKE) --no-print-directory check-floorplan check-scan $(ECO_CHECK_VARS)
-
-# the ECO's netlist against the new RTL
-eco-equivalence: $(ECO_DIR)/layout/smd_slice.odb
-	@$(MAKE) --no-print-directory equivalence EQ_NETLIST_DB=$(ECO_DIR)/layout/smd_slice.odb EQ_DIR=$(ECO_DIR)/eq \
-	  EQ_RTL_FILES="$(ECO_RTL_FILES)" EQ_HINTS=$(ECO_DIR)/synth/stages
-
-# the whole sign-off of release 1.1 at the release bar, at which nothing may
-# stay open: the start layout, the ECO to GDS, the views, the sign-off command
-# and the own checks
+# the whole sign-off at the release bar, at which nothing may stay open: the
+# layout to GDS, the views, the sign-off command and the own checks
 .PHONY: signoff record check-release
-signoff: eco-gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice-eco
+signoff: gds views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice
 	@$(MAKE) --no-print-directory check-release
 
-# the own checks and the views readback on release 1.1
 check-release:
-	@$(MAKE) -k --no-print-directory check-all check-views $(ECO_CHECK_VARS)
-
-# release 1.0, the ECO's start, signed off as it was released, with its views
-# in build/flow/views
-RELEASE_1_0_VARS = VIEWS_LAYOUT=$(FLOW_DIR)/eco VIEWS_GDS=$(FLOW_DIR)/final/smd_slice.gds VIEWS_DIR=$(FLOW_DIR)/views
-
-.PHONY: signoff-1.0
-signoff-1.0: gds
-	@$(MAKE) --no-print-directory views $(RELEASE_1_0_VARS)
-	$(SIGNOFF) run signoff/smd_slice.toml -D flow=$(FLOW_DIR) --release --out build/signoff/smd_slice
-	@$(MAKE) -k --no-print-directory check-all check-views $(RELEASE_1_0_VARS) CHECK_DIR=build/checks_1.0
+	@$(MAKE) -k --no-print-directory check-all check-views
 
 # renews runs/signoff.csv from a whole run; commit the file afterwards
-record: eco-gds views
+record: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --record --out build/signoff/record
 
 # the small pictures committed under runs/, reduced from the flow's own
@@ -195,11 +168,10 @@ pictures: place route
 	convert $(FLOW_DIR)/placed.png -resize 600x -colors 32 runs/placed.png
 	convert $(FLOW_DIR)/routed.png -resize 600x -colors 48 runs/routed.png
 
-# hand-off views of the final layout, release 1.1's, and the views read back
-# as the top will
-VIEWS_LAYOUT ?= $(ECO_DIR)/layout
-VIEWS_GDS ?= $(VIEWS_LAYOUT)/smd_slice.gds
-VIEWS_DIR := $(ECO_DIR)/views
+# hand-off views of the final layout, and the views read back as the top will
+VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
+VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
+VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib .v _pg.v _maxrc.spef _minrc.spef \
   _func_SS.sdc _func_FF.sdc _shift_SS.sdc _shift_FF.sdc _recursion.rpt)
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
@@ -216,8 +188,8 @@ views: $(VIEWS)
 # parasitics as sign-off extracts them, in openroad, which reads the DEF
 $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef &: $(VIEWS_LAYOUT)/smd_slice.def flow/setup.tcl \
   flow/views_parasitics.tcl flow/views_head.tcl
-	$(call run,views_parasitics,VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit \
-	  flow/views_parasitics.tcl)
+	$(call run,views_parasitics,VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(OPENROAD) -no_init -no_splash \
+	  -threads $(NUM_CORES) -exit flow/views_parasitics.tcl)
 
 # the SS session also writes the views that need no corner
 $(addprefix $(VIEWS_DIR)/smd_slice,_SS.lib .lef .v _pg.v _recursion.rpt) &: $(VIEWS_INPUTS) \
@@ -233,8 +205,8 @@ $(VIEWS_DIR)/smd_slice_%.sdc: $(VIEWS_LAYOUT)/smd_slice.def $(VIEWS_DIR)/smd_sli
   $(VIEWS_DIR)/smd_slice_minrc.spef constraints/func.sdc constraints/shift.sdc flow/setup.tcl flow/views.tcl \
   flow/views_head.tcl
 	$(call run,views_$*,VIEWS_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
-	  VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$(lastword $(subst _, ,$*)))) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl)
+	  VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$(lastword $(subst _, ,$*)))) VIEWS_DIR=$(VIEWS_DIR) \
+	  VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl)
 
 # the GDS as the gds target streams it; the SRAMs have no layout in the kit
 $(VIEWS_DIR)/smd_slice.gds: $(VIEWS_GDS)
@@ -253,7 +225,22 @@ check-views: $(VIEWS)
 pin-table: $(VIEWS_LAYOUT)/smd_slice.def
 	python3 flow/pin_table.py --def $< --doc doc/integration.rst
 
-# release 1.1: the patched copy, whose design.json names the copied files
+# The functional ECO stage, for a change to a released layout: the patches in
+# eco/ go to a copy of the sources, the copy is synthesized, and the changed
+# registers' new fan-in is copied into the routed layout in build/flow, whose
+# DEF must match the hash in eco/start.sha256. It is not part of a release
+# build, and signs off with a configuration of its own that has a [frozen]
+# table against that layout.
+ECO_DIR ?= build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := design.json $(RTL_FILES) $(sort $(wildcard model/*.py)) tests/gen_cases.py \
+  $(sort $(wildcard tb/*.sv tb/models/*.sv))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_START ?= $(FLOW_DIR)
+ECO_START_HASH ?= eco/start.sha256
+ECO_LIBS = $(EQ_LIBS)
 
 # as run, with the ECO's own logs
 define eco_run
@@ -264,7 +251,7 @@ define eco_run
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_DIR)/logs/times.txt
 endef
 
-.PHONY: eco-source eco-synth
+.PHONY: eco-source eco-synth functional-eco eco-gds
 
 eco-source: $(ECO_SRC)/design.json
 
@@ -272,6 +259,7 @@ $(ECO_STAMPS)/source: $(ECO_SOURCES) $(ECO_PATCHES) eco/design.py FORCE
 	$(stamp)
 
 $(ECO_SRC)/design.json: $(ECO_STAMPS)/source
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no patch in eco/"; exit 1; fi
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_SOURCES) $(ECO_SRC)
@@ -292,13 +280,8 @@ $(ECO_DIR)/synth/smd_slice.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_DIR)/reports
 	$(call eco_run,synth,REPORTS_DIR=$(ECO_DIR)/reports $(SYNTH_RUN) $(ECO_DIR) $(ECO_RTL_FILES))
 
-# the functional patch: the new netlist's cones of the changed registers, cut
-# where they meet the start layout's logic
-ECO_START ?= $(FLOW_DIR)
-ECO_LIBS = $(EQ_LIBS)
-
-.PHONY: functional-eco eco-gds
-
+# the patch: the new netlist's cones of the changed registers, cut where they
+# meet the start layout's logic
 $(ECO_DIR)/start/smd_slice.v: $(ECO_START)/eco/smd_slice.odb flow/netlist.tcl
 	$(call eco_run,start_netlist,NETLIST_DB=$< NETLIST_FILE=$@ $(PNR_RUN) flow/netlist.tcl)
 
@@ -315,12 +298,12 @@ $(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/patch.txt &: $(ECO_STAMPS)/patch
 functional-eco: $(ECO_DIR)/layout/smd_slice.odb
 
 $(ECO_STAMPS)/layout: $(ECO_DIR)/patch/patch.tcl $(ECO_DIR)/patch/patch.txt $(ECO_START)/eco/smd_slice.odb \
-  $(ECO_START)/eco/smd_slice.spef eco/release_1.0.sha256 $(SDC_FILE) flow/setup.tcl flow/clocks.tcl flow/codeword.tcl \
+  $(ECO_START)/eco/smd_slice.spef $(ECO_START_HASH) $(SDC_FILE) flow/setup.tcl flow/clocks.tcl flow/codeword.tcl \
   flow/functional_eco.tcl flow/views_recursion.tcl flow/final_reports.tcl $(ROUTE_HOOK) $(ECO_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(ECO_DIR)/layout/smd_slice.odb $(ECO_DIR)/layout/smd_slice.def $(ECO_DIR)/layout/smd_slice.spef &: $(ECO_STAMPS)/layout
-	$(call eco_run,functional_eco,ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) ECO_START_HASH=eco/release_1.0.sha256 \
+	$(call eco_run,functional_eco,ECO_START=$(ECO_START) ECO_DIR=$(ECO_DIR) ECO_START_HASH=$(ECO_START_HASH) \
 	  ECO_PATCH_TCL=$(ECO_DIR)/patch/patch.tcl ECO_PATCH_REPORT=$(ECO_DIR)/patch/patch.txt \
 	  REPORTS_DIR=$(ECO_DIR)/reports $(ECO_RUN) flow/functional_eco.tcl)
 

@@ -7,7 +7,7 @@ set eco_dir $::env(ECO_DIR)
 set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir $eco_dir/layout
 
-# the start is release 1.0's routed layout, known by the hash of its DEF
+# the start is a released routed layout, known by the hash of its DEF
 set channel [open $::env(ECO_START_HASH)]
 set expected [lindex [read $channel] 0]
 close $channel

@@ -71,11 +71,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
-# hand-off views of release 1.0, made by make signoff-1.0 from its layout
+# hand-off views, made by make views from the final layout; the LEF abstract
+# is release 1.1's, so that the top can drop the block in
 [[rebuilt]]
-committed = "views/release_1.0/smd_slice.lef"
+committed = "views/smd_slice.lef"
 built = "$flow/views/smd_slice.lef"
 
 [[rebuilt]]
-committed = "views/release_1.0/smd_slice_*.lib"
+committed = "views/smd_slice_*.lib"
 built = "$flow/views/smd_slice_*.lib"
