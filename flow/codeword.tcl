@@ -123,7 +123,7 @@ proc codeword_repeaters {} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $name] -filter "direction == output"]]
     unset_dont_touch $driver
     unset_dont_touch [get_nets $name]
-    set repeater [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net [get_nets $name] -location [list $x $y] \
+    set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets $name] -location [list $x $y] \
       -buffer_name codeword_repeater -net_name codeword_near]
     set inst [$block findInst [get_full_name $repeater]]
     $region addInst $inst

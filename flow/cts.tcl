@@ -19,15 +19,19 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# tree on M5 estimates, BUFx12 throughout, leaves of 16 sinks within 30 um
+# tree on M5 estimates, leaves of 16 sinks within 30 um
 # The builder takes the SRAM clock pins as sinks of the register tree, each on
 # a leaf of its own, and balances them with the registers, so they stay on it;
 # held off and joined to a leaf afterwards they came 17 to 44 ps late. Leaves
 # of up to 64 sinks spread the registers over 34 to 38 ps before routing.
 # Leaves that reached 50 to 70 um across the SRAM row came up to 22 ps later
 # once routed than the estimate had them.
+# Each buffer is sized to its load from BUFx4 up. With BUFx12 throughout, the
+# tree's buffers took 3.9 mW of internal power at TT, and a BUFx12 leaf drives
+# its 16 clock pins no faster than a BUFx4 or BUFx6f once the wire is counted.
 estimate_parasitics -placement
-set_cts_config -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+set_cts_config -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30
 if {[info exists ::env(CLOCK_TREE_TCL)]} {
   source $::env(CLOCK_TREE_TCL)
@@ -54,7 +58,7 @@ foreach column $columns {
 
 # one more buffer ahead of each leaf that the builder left early
 # The few registers without a clock gate lie scattered, and some get a leaf of
-# their own, up to 17 ps ahead of the mean. One BUFx12 adds about 22 ps, so
+# their own, up to 17 ps ahead of the mean. One BUFx4 adds about 26 ps, so
 # only leaves more than half of that early get one.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -71,17 +75,18 @@ dict for {leaf pins} $leaves {
   set inst [$block findInst $leaf]
   if {![string match BUF* [[$inst getMaster] getName]]
       || [llength [[[$inst findITerm Y] getNet] getITerms]] != [llength $pins] + 1
-      || [mean_arrival $pins slow] > $mean - 12} continue
+      || [mean_arrival $pins slow] > $mean - 13} continue
   lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $leaf/A] \
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $leaf/A] \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_trim -net_name clock_trim
   incr trimmed
 }
 puts "cts: $trimmed early leaves trimmed"
 
 # The same for an SRAM clock pin that the builder left early against its own
-# unit's registers: one BUFx12 ahead of it. An early SRAM clock takes its
-# capture edge of the recursion earlier, out of the recursion's margin.
+# unit's registers: one BUFx12 ahead of it. A BUFx4 there, on the wire to the
+# SRAM's pin, made three SRAMs 26 to 30 ps late instead. An early SRAM clock
+# takes its capture edge of the recursion earlier, out of the recursion's margin.
 estimate_parasitics -placement
 set trimmed 0
 foreach inst [$block getInsts] {

@@ -268,16 +268,18 @@ proc column_region {name x0 y0 x1 y1 cells} {
   puts "floorplan: [llength [$region getRegionInsts]] cells in $name"
 }
 
-# one strong driver for each bit that crosses the die
+# one driver for each bit that crosses the die
 # The run between the columns is about 230 um of M6 over the SRAM row, with one
 # repeater in the middle gap that the route stage adds. Repair must not buffer it
-# elsewhere, where repeaters would need the SRAM pins' M4 and M5 tracks.
+# elsewhere, where repeaters would need the SRAM pins' M4 and M5 tracks. An
+# INVx4 drives the 115 um to the repeater within a cycle with room to spare, so
+# the INVx8 of release 1.1 only cost power.
 set stage_one [get_fanout -from [get_ports {pass_west_data*}] -endpoints_only -only_cells]
 set bus_drivers {}
 foreach flop $stage_one {
   foreach cell [get_fanout -from [get_pins -of_objects $flop -filter "direction == output"] -levels 1 -only_cells] {
     if {[string match INV* [get_property $cell ref_name]]} {
-      replace_cell $cell INVx8_ASAP7_75t_L
+      replace_cell $cell INVx4_ASAP7_75t_L
       set_dont_touch $cell
       set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       lappend bus_drivers $cell
