@@ -36,7 +36,7 @@ if {$tree} {
 }
 
 # recursion: operand and read registers, through the decision, to the table
-# address and enable and to the context registers and their clock gates
+# address, enable and clock gate, and to the context registers and their clock gates
 set starts [get_cells {g_shell*.u_shell_engine.operand_*}]
 if {[llength $starts] == 0} {
   error "recursion: no operand registers"
@@ -45,6 +45,7 @@ set ends {}
 foreach pattern {
   g_shell*.u_shell_engine.u_table.u_macro/addr_in*
   g_shell*.u_shell_engine.u_table.u_macro/ce_in
+  g_shell*.u_shell_engine.u_table.u_clock_gate.u_cell/ENA
   g_shell*.u_shell_engine.g_context*/D
   g_shell*.u_shell_engine.context_*/D
   g_shell*.u_shell_engine.g_context*.u_*_gate.u_cell/ENA

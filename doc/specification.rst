@@ -28,7 +28,7 @@ pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
 ============== ====== ====================================================== ==================
 
-SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address.
+SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. After a cycle without an access the macro's output holds its last word, where the models leave it unknown, and no logic reads it then.
 
 Planned size
 ------------
@@ -140,9 +140,9 @@ The place stage stitches the chains by location after a first global placement, 
 Clocking
 --------
 
-``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
+``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree behind their wrappers' clock gates and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
 
-The tree is built of BUFx12 cells with its wires estimated on M5. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 12 ps ahead of the mean gets one more BUFx12 ahead of it, which adds about 22 ps, and so does an SRAM clock pin left more than 12 ps ahead of its own unit's registers, since an early SRAM clock takes its time out of the recursion's margin. Nine SRAMs take one in run 07. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
+The tree is built with its wires estimated on M5, of buffers that the builder sizes to their loads from BUFx4, BUFx6f, BUFx8 and BUFx12, with a BUFx12 at the root. Release 1.1's tree was BUFx12 throughout, whose internal power was 3.9 mW at TT, and a leaf of 16 clock pins needs no more than a BUFx4 or BUFx6f. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 13 ps ahead of the mean gets one BUFx4 ahead of it, which adds about 26 ps. An SRAM clock pin left more than 12 ps ahead of its own unit's registers gets one BUFx12 ahead of it, which adds about 22 ps, since an early SRAM clock takes its time out of the recursion's margin. A BUFx4 there, driving the wire to the macro's pin, made three SRAMs 26 to 30 ps late instead. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
 
 The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 07 in runs/ (commit ``adc3f55``):
 
@@ -180,9 +180,9 @@ The standard cells of the frozen RTL take 8,169 um2 once every flip-flop counts 
 
 A 10 um band along the north edge holds the ``fec_*`` port registers. Under it the eight count tables form one row, 84 um tall, as four pairs. Each pair is shell engine ``e``'s table mirrored (MY) and inverse engine ``e``'s table (R0), with their pins facing a 16 um channel that holds both engines. Below each pair is lane column ``e``. Its two 42 um codebooks sit side by side in x: inverse lane ``e``'s under the channel against the SRAM row, and symbol lane ``e``'s against the south edge beside the ``dsp_symbol`` pins. demap_lane ``e`` fills the rest of the column. Macros are placed only as R0 or MY.
 
-The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks. Each bit leaves stage 1 through one INVx8 and passes one BUFx6f in the 4 um gap between the two middle table pairs, at the height of its track. That gap holds no SRAM pins, since the tables' pins face the engine channels, so the bus drops through no pin tracks.
+The codeword bus enters on M6 at the west edge within the SRAM row's height. Stage 1 sits in a 6 um column at the west edge and stage 2 in one at the east edge, and the bus runs on M6 over the SRAM row, where no cell needs those tracks. Each bit leaves stage 1 through one INVx4 and passes one BUFx4 in the 4 um gap between the two middle table pairs, at the height of its track. That gap holds no SRAM pins, since the tables' pins face the engine channels, so the bus drops through no pin tracks. Each half of the run is about 115 um, and stage 1 to stage 2 has a whole cycle, so the INVx4 and BUFx4 are sized for slew rather than delay. Release 1.1's INVx8 and BUFx6f took 0.38 mW more under the bench workload (4.07 against 3.68 mW, run 10), for no timing gain.
 
-Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and those of the two nets stand 5.4 um apart in y. For one net the landings of the core grid and of the SRAM grids are offset by 0.18 um, so each period of 10.8 um holds a blocked band of about 0.7 um, one of about 0.52 um and two M6 straps, each with its spacing on both sides. The floorplan script counts the clear tracks from the grid's own shapes: of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread, so every bit has a free track or a grid shape on each side. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track. The scan flip-flops have only an inverted output, so each bit passes three inversions on its way through: stage 1, the INVx8 and stage 2. An INVx1 after stage 2 restores the polarity ahead of the east port buffer, and both go to the bit's row as well.
+Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and those of the two nets stand 5.4 um apart in y. For one net the landings of the core grid and of the SRAM grids are offset by 0.18 um, so each period of 10.8 um holds a blocked band of about 0.7 um, one of about 0.52 um and two M6 straps, each with its spacing on both sides. The floorplan script counts the clear tracks from the grid's own shapes: of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread, so every bit has a free track or a grid shape on each side. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track. The scan flip-flops have only an inverted output, so each bit passes three inversions on its way through: stage 1, the INVx4 and stage 2. An INVx1 after stage 2 restores the polarity ahead of the east port buffer, and both go to the bit's row as well.
 
 The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
 

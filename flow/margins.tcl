@@ -5,7 +5,8 @@ set recursion_margin_ps 15
 
 proc recursion_clock_pins {} {
   set cells [get_cells -quiet {g_shell*.u_shell_engine.u_table.u_macro g_shell*.u_shell_engine.g_context*
-    g_shell*.u_shell_engine.context_* g_shell*.u_shell_engine.g_context*.u_*_gate.u_cell}]
+    g_shell*.u_shell_engine.context_* g_shell*.u_shell_engine.g_context*.u_*_gate.u_cell
+    g_shell*.u_shell_engine.u_table.u_clock_gate.u_cell}]
   set pins [get_pins -quiet -of_objects $cells -filter "is_clock"]
   if {[llength $pins] == 0} {
     error "margins: no clock pins at the recursion's ends"

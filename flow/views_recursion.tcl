@@ -8,6 +8,7 @@ set ends {}
 foreach pattern {
   g_shell*.u_shell_engine.u_table.u_macro/addr_in*
   g_shell*.u_shell_engine.u_table.u_macro/ce_in
+  g_shell*.u_shell_engine.u_table.u_clock_gate.u_cell/ENA
   g_shell*.u_shell_engine.g_context*/D
   g_shell*.u_shell_engine.context_*/D
   g_shell*.u_shell_engine.g_context*.u_*_gate.u_cell/ENA

@@ -91,12 +91,13 @@ module inverse_engine (
   assign address = table_write ? cfg_addr : {position, weight};
 
   sram_256x128 u_table (
-    .clk        (clk),
-    .read       (busy),
-    .write      (table_write),
-    .address    (address),
-    .write_data (cfg_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .read        (busy),
+    .write       (table_write),
+    .address     (address),
+    .write_data  (cfg_data),
+    .read_data   (read_data)
   );
 
   // read in flight

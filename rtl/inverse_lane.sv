@@ -24,12 +24,13 @@ module inverse_lane (
   assign address = table_write ? cfg_addr : pattern;
 
   sram_256x32 u_table (
-    .clk        (clk),
-    .read       (lookup_valid),
-    .write      (table_write),
-    .address    (address),
-    .write_data (cfg_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .read        (lookup_valid),
+    .write       (table_write),
+    .address     (address),
+    .write_data  (cfg_data),
+    .read_data   (read_data)
   );
 
   // signs wait beside the read

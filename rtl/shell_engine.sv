@@ -351,12 +351,13 @@ module shell_engine (
   end
 
   sram_256x128 u_table (
-    .clk        (clk),
-    .read       (decision_read | root_issue),
-    .write      (table_write),
-    .address    (address),
-    .write_data (cfg_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .read        (decision_read | root_issue),
+    .write       (table_write),
+    .address     (address),
+    .write_data  (cfg_data),
+    .read_data   (read_data)
   );
 
   assign idle = !(|context_busy) & !(|result_valid) & !root_pending & !root_capture;

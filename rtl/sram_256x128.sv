@@ -1,5 +1,6 @@
 module sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         read,
   input  logic         write,
   input  logic [7:0]   address,
@@ -7,8 +8,19 @@ module sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // The macro takes a clock edge only in a cycle with an access, since an edge
+  // costs energy whether the macro is enabled or not.
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read | write),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (read | write),
     .we_in   (write),
     .addr_in (address),

@@ -21,12 +21,13 @@ module symbol_lane (
   assign table_write = cfg_write & (cfg_target == 4'd1);
 
   sram_256x32 u_codebook (
-    .clk        (clk),
-    .read       (read),
-    .write      (table_write),
-    .address    (table_write ? cfg_addr : address),
-    .write_data (cfg_data),
-    .read_data  (read_data)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .read        (read),
+    .write       (table_write),
+    .address     (table_write ? cfg_addr : address),
+    .write_data  (cfg_data),
+    .read_data   (read_data)
   );
 
   // signs ride along with the read
