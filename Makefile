@@ -225,6 +225,30 @@ check-views: $(VIEWS)
 pin-table: $(VIEWS_LAYOUT)/smd_slice.def
 	python3 flow/pin_table.py --def $< --doc doc/integration.rst
 
+# power by group from a sign-off run, with leakage at SS and FF
+POWER_DEF ?= $(VIEWS_LAYOUT)/smd_slice.def
+POWER_SIGNOFF ?= build/signoff/smd_slice/power
+POWER_ACTIVITY ?= $(POWER_SIGNOFF)/../activity/activity.tcl
+POWER_NETLIST ?= $(VIEWS_DIR)/smd_slice.v
+POWER_DIR ?= build/power
+POWER_LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+.PHONY: power-groups
+power-groups: $(POWER_DIR)/groups.txt
+
+$(POWER_DIR)/leakage_%.tsv: $(POWER_NETLIST) flow/leakage.tcl
+	@mkdir -p $(@D)
+	CORNER=$* NETLIST=$(POWER_NETLIST) TOP=smd_slice OUT=$@ sta -no_splash -threads 1 -exit flow/leakage.tcl \
+	  > $(@D)/leakage_$*.log 2>&1 || { tail -5 $(@D)/leakage_$*.log; exit 1; }
+	@tail -1 $(@D)/leakage_$*.log
+
+$(POWER_DIR)/groups.txt: $(POWER_DEF) $(POWER_SIGNOFF)/instances.tsv $(POWER_ACTIVITY) $(POWER_DIR)/leakage_SS.tsv \
+  $(POWER_DIR)/leakage_FF.tsv flow/power_groups.py
+	python3 flow/power_groups.py --def $(POWER_DEF) --power $(POWER_SIGNOFF)/instances.tsv --activity $(POWER_ACTIVITY) \
+	  $(addprefix --lef ,$(POWER_LEFS)) --leakage SS=$(POWER_DIR)/leakage_SS.tsv --leakage FF=$(POWER_DIR)/leakage_FF.tsv \
+	  --stated-sram --out $@ --figures $(POWER_DIR)/groups_figures.txt
+
 # The functional ECO stage, for a change to a released layout: the patches in
 # eco/ go to a copy of the sources, the copy is synthesized, and the changed
 # registers' new fan-in is copied into the routed layout in build/flow, whose
