@@ -33,7 +33,8 @@ gds: $(FLOW_DIR)/final/smd_slice.gds
 # A stage runs again only when the content of one of its inputs changes: its
 # stamp holds their hashes and is rewritten only when these differ.
 SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
-FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
+  views/smd_slice.lef
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/codeword.tcl flow/spares.tcl flow/reports.tcl
 CTS_INPUTS := $(FLOW_DIR)/place/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/cts.tcl flow/clocks.tcl flow/scan.tcl flow/reports.tcl \
   $(CLOCK_TREE_HOOK)

@@ -111,6 +111,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_groups $report_dir/cts_tree_clock_groups.txt
 
+# a buffer between each SRAM's clock gate and its macro
+# The macro's clock pin is 25 fF, on which the ICGx1 alone gives a slew of
+# 385 ps at SS. The builder puts a buffer on every gated net, this one too.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: the clock pin of [$inst getName] has no buffer ahead of it"
+  }
+}
+
 # SRAMs within 25 ps of their units' registers
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

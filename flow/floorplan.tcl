@@ -211,45 +211,48 @@ foreach name $codeword {
 }
 puts "floorplan: [llength $free] clear M6 tracks over the SRAM row, $count codeword bits on them"
 
-# pins
-# Lane e's slices of the fec and dsp buses sit over its pair and column.
-for {set e 0} {$e < $lanes} {incr e} {
-  lassign [lindex $pair_spans $e] span_x0 span_x1
-  set north {}
-  set south {}
-  for {set bit [expr {12 * $e}]} {$bit < 12 * ($e + 1)} {incr bit} {
-    lappend north fec_tx_bits\[$bit\] fec_label\[$bit\] fec_rx_bits\[$bit\]
-    lappend south dsp_symbol\[$bit\]
+# pins of the released abstract
+# The top level has placed and routed to the abstract of release 1.1, so
+# every other signal pin keeps its shape and layer from views/smd_slice.lef,
+# which the sign-off's rebuilt check holds equal to the abstract just built.
+# That release placed them by lane, over each lane's pair and column, with the
+# handshakes, clock, reset and scan in the middle of their edges.
+set abstract [open [file dirname [info script]]/../views/smd_slice.lef]
+set pin ""
+set placed 0
+foreach line [split [read $abstract] \n] {
+  if {[regexp {^  PIN (\S+)} $line -> pin]} {
+    set layer ""
+  } elseif {[regexp {^\s+USE (POWER|GROUND)} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+  } elseif {$pin ne "" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+    if {![string match pass_* $pin] && $pin ne "clk"} {
+      # the shape as it stands, since place_pin rounds an odd size's centre
+      set bterm [$block findBTerm $pin]
+      foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+        [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      $bpin setPlacementStatus PLACED
+      incr placed
+    }
+    set pin ""
   }
-  for {set bit [expr {72 * $e}]} {$bit < 72 * ($e + 1)} {incr bit} {
-    lappend north fec_llr\[$bit\]
-  }
-  for {set bit [expr {32 * $e}]} {$bit < 32 * ($e + 1)} {incr bit} {
-    lappend south dsp_sample\[$bit\]
-  }
-  set_io_pin_constraint -pin_names [get_ports $north] -region [format "top:%.3f-%.3f" $span_x0 $span_x1]
-  set_io_pin_constraint -pin_names [get_ports $south] -region [format "bottom:%.3f-%.3f" $span_x0 $span_x1]
 }
-
-# handshakes in the middle of their edges, the clock in the middle of the
-# south edge with reset and scan beside it
-set middle [expr {$die_width / 2}]
-set controls {fec_tx_first fec_tx_valid fec_tx_ready fec_label_first fec_label_valid fec_label_ready
-  fec_rx_first fec_rx_valid fec_rx_ready fec_llr_valid fec_llr_ready}
-set_io_pin_constraint -pin_names [get_ports $controls] \
-  -region [format "top:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
+close $abstract
+puts "floorplan: $placed pins from the released abstract"
 
 # The die's middle falls between two M5 tracks, and a pin off the tracks is a
 # router marker that no routing mends, so the clock takes the nearest track.
+set middle [expr {$die_width / 2}]
 set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set track_x0 [expr {[lindex [$tracks getGridX] 0] / double($dbu)}]
 set pitch [expr {[lindex [$tracks getGridX] 1] / double($dbu) - $track_x0}]
 set clock_x [expr {$track_x0 + round(($middle - $track_x0) / $pitch) * $pitch}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0.1] -pin_size {0.024 0.2}
-set controls {dsp_sample_valid dsp_sample_ready dsp_symbol_valid dsp_symbol_ready rst_n scan_enable scan_in[*] scan_out[*]}
-set_io_pin_constraint -pin_names [get_ports $controls] \
-  -region [format "bottom:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
-place_pins -hor_layers M6 -ver_layers {M5 M7} -corner_avoidance 2
 
 # codeword stages in their edge columns
 # the regions are inclusive, so repair buffers on these nets may join them
