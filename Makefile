@@ -173,8 +173,8 @@ pictures: place route
 VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
 VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
 VIEWS_DIR ?= $(FLOW_DIR)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib .v _pg.v _maxrc.spef _minrc.spef \
-  _func_SS.sdc _func_FF.sdc _shift_SS.sdc _shift_FF.sdc _recursion.rpt)
+VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _pg.v \
+  _maxrc.spef _minrc.spef _func_SS.sdc _func_FF.sdc _shift_SS.sdc _shift_FF.sdc _recursion.rpt)
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
   $(SDC_FILE) flow/setup.tcl flow/views.tcl flow/views_head.tcl
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(PNR_RUN) flow/views.tcl
@@ -199,6 +199,12 @@ $(addprefix $(VIEWS_DIR)/smd_slice,_SS.lib .lef .v _pg.v _recursion.rpt) &: $(VI
 
 $(VIEWS_DIR)/smd_slice_FF.lib: $(VIEWS_INPUTS)
 	$(call run,views_FF,VIEWS_CORNER=fast $(VIEWS_RUN))
+
+# models of mode shift, from its own SDC
+$(VIEWS_DIR)/smd_slice_shift_SS.lib $(VIEWS_DIR)/smd_slice_shift_FF.lib: $(VIEWS_DIR)/smd_slice_shift_%.lib: $(VIEWS_INPUTS) \
+  constraints/shift.sdc
+	$(call run,views_model_shift_$*,SDC_FILE=constraints/shift.sdc VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$*)) \
+	  $(VIEWS_RUN))
 
 # SDC of one mode and corner, in openroad on the DEF. Each has a session of its
 # own, because a second SDC could not replace the first one's port delays.

@@ -1,9 +1,10 @@
 # The hand-off views as the top reads them, with the kit's LEF and Liberty and
 # no other file. Part block reads every SDC view on its own, then times the
-# final netlist flat with its parasitics and keeps each port's figures; part
-# model reads the LEF abstract and both timing models behind a wrapper, times
-# the same ports and compares. Each part is a session of its own: a netlist
-# linked after another one can inherit the first one's port constraints.
+# final netlist flat with its parasitics and keeps each port's figures in modes
+# func and shift; part model reads the LEF abstract and the timing models of
+# both modes behind a wrapper, times the same ports and compares. Each part is a
+# session of its own: a netlist linked after another one can inherit the first
+# one's port constraints.
 set part $::env(CHECK_VIEWS_PART)
 set views_dir $::env(VIEWS_DIR)
 set work_dir $::env(CHECK_DIR)/views
@@ -11,20 +12,24 @@ set block_figures $work_dir/block_figures.tsv
 set tolerance 1.0
 file mkdir $work_dir
 
+set modes {func shift}
+set tags {SS FF}
 set sdc_views {}
-foreach mode {func shift} {
-  foreach tag {SS FF} {
+set models {}
+foreach mode $modes {
+  foreach tag $tags {
     lappend sdc_views smd_slice_${mode}_$tag.sdc
+    dict set models ${mode}_$tag [dict get {func smd_slice shift smd_slice_shift} $mode]_$tag.lib
   }
 }
-foreach name [list smd_slice.lef smd_slice_SS.lib smd_slice_FF.lib smd_slice.v smd_slice_maxrc.spef \
-    smd_slice_minrc.spef {*}$sdc_views] {
+foreach name [list smd_slice.lef smd_slice.v smd_slice_maxrc.spef smd_slice_minrc.spef {*}$sdc_views \
+    {*}[dict values $models]] {
   if {![file readable $views_dir/$name]} {
     error "views: no $views_dir/$name"
   }
 }
 
-# kit LEF and Liberty of both corners
+# kit LEF
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -33,21 +38,76 @@ foreach vt {L SL R} {
 }
 read_lef $platform_dir/lef/fakeram_256x128.lef
 read_lef $platform_dir/lef/fakeram7_256x32.lef
-set corners {slow SS fast FF}
-define_corners {*}[dict keys $corners]
-foreach {corner tag} $corners {
-  foreach vt {LVT SLVT} {
-    foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_$date.lib.gz
+
+# In OpenSTA the kit's clock gates pass no rising edge while ENA or SE is held
+# at 1, as in mode shift, and their registers would drop out of the block's
+# timing. The block is timed with copies of the SEQ libraries whose gates have
+# the open-state condition taken off their clock arcs, as at sign-off.
+proc ungated_liberty {source} {
+  set channel [open $source]
+  set lines [split [read $channel] \n]
+  close $channel
+  set kept {}
+  set depth 0
+  set gate_pin 0
+  set timing_depth -1
+  set gates 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*pin\s*\(} $line]} {
+      set gate_pin 0
+    } elseif {[regexp {^\s*clock_gate_out_pin\s*:\s*true} $line]} {
+      set gate_pin 1
+      incr gates
+    } elseif {$timing_depth < 0 && [regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set timing_depth $depth
+    } elseif {$gate_pin && $timing_depth >= 0 && [regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"} $line]} {
+      incr dropped
+      continue
     }
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$timing_depth >= 0 && $depth <= $timing_depth} {
+      set timing_depth -1
+    }
+    lappend kept $line
   }
-  read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
-  read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  if {$gates == 0 || $dropped != $gates} {
+    error "views: $dropped open-state conditions for $gates clock gates in $source"
+  }
+  set target $::work_dir/[file tail $source]
+  set channel [open $target w]
+  puts -nonewline $channel [join $kept \n]
+  close $channel
+  return $target
 }
 
-# The SDC of mode func with every port at the clock edge, no drivers and no
+# corners: the block's at SS and FF with the kit's Liberty, and one for each
+# model, with the SRAM libraries, which the derates name, read after the model
+# so that its ps and fF stay the session's units
+if {$part eq "block"} {
+  set corners {slow SS fast FF}
+  define_corners {*}[dict keys $corners]
+  foreach {corner tag} $corners {
+    foreach vt {LVT SLVT} {
+      foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_${family}_${vt}_${tag}_nldm_$date.lib.gz
+      }
+      read_liberty -corner $corner [ungated_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
+    }
+    read_liberty -corner $corner [ungated_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib]
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  }
+} else {
+  define_corners {*}[dict keys $models]
+  dict for {corner file} $models {
+    read_liberty -corner $corner $views_dir/$file
+    read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+  }
+}
+
+# The SDC of each mode with every port at the clock edge, no drivers and no
 # uncertainty, so that a figure is the pin's own time. The derates stay, as at
 # the top: they scale the models' delay arcs, and their checks already hold the
 # block's derated paths.
@@ -58,14 +118,18 @@ proc port_constraints {file} {
   return [lsearch -all -inline -not -regexp $lines \
     {^\s*(#|current_design\s|set_driving_cell\s|set_input_delay\s|set_output_delay\s)}]
 }
-set kept [port_constraints $views_dir/smd_slice_func_SS.sdc]
-set port_sdc $work_dir/func_ports.sdc
-set channel [open $port_sdc w]
-puts $channel [join $kept \n]
-puts $channel "set_input_delay 0 -clock clk \[delete_from_list \[all_inputs\] \[get_ports clk\]\]"
-puts $channel "set_output_delay 0 -clock clk \[all_outputs\]"
-puts $channel "set_clock_uncertainty 0 \[get_clocks clk\]"
-close $channel
+set kept {}
+set port_sdc {}
+foreach mode $modes {
+  dict set kept $mode [port_constraints $views_dir/smd_slice_${mode}_SS.sdc]
+  dict set port_sdc $mode $work_dir/${mode}_ports.sdc
+  set channel [open [dict get $port_sdc $mode] w]
+  puts $channel [join [dict get $kept $mode] \n]
+  puts $channel "set_input_delay 0 -clock clk \[delete_from_list \[all_inputs\] \[get_ports clk\]\]"
+  puts $channel "set_output_delay 0 -clock clk \[all_outputs\]"
+  puts $channel "set_clock_uncertainty 0 \[get_clocks clk\]"
+  close $channel
+}
 
 # SDC views, each read in a safe interpreter that knows the SDC commands and
 # nothing else. It has no source, so a sourced file reaches unknown like any
@@ -152,9 +216,22 @@ if {$part eq "block"} {
     puts "SDC: $name, $sdc_budgets port budgets, reference pin [join [dict keys $sdc_pins] {, }]"
   }
 
-  # one session times both corners with one set of constraints
-  if {[port_constraints $views_dir/smd_slice_func_FF.sdc] ne $kept} {
-    puts "FAIL: smd_slice_func_SS.sdc and smd_slice_func_FF.sdc differ beyond their port budgets and drivers"
+  # one session times both corners of a mode with one set of constraints
+  foreach mode $modes {
+    if {[port_constraints $views_dir/smd_slice_${mode}_FF.sdc] ne [dict get $kept $mode]} {
+      puts "FAIL: smd_slice_${mode}_SS.sdc and smd_slice_${mode}_FF.sdc differ beyond their port budgets and drivers"
+      incr sdc_failed
+    }
+  }
+
+  # Mode shift is timed with its constraints read over those of mode func, and
+  # every line of them must replace one of func, so the two may differ in the
+  # clock period and the case analysis only.
+  set mode_lines [lmap mode $modes {
+    lmap line [dict get $kept $mode] {regsub -all {(-period|set_case_analysis)\s+\S+} $line {\1}}
+  }]
+  if {[lindex $mode_lines 0] ne [lindex $mode_lines 1]} {
+    puts "FAIL: the SDC views of modes func and shift differ beyond the clock period and the case analysis"
     incr sdc_failed
   }
 }
@@ -180,26 +257,27 @@ proc clock_times {command corner pin} {
   return [list [expr {min($rise_early, $fall_early)}] [expr {max($rise_late, $fall_late)}]]
 }
 
-# {corner figure port ps}: setup and hold time of each input, latest and
-# earliest arrival of each output, from the clock edge at the clk pin
-proc port_figures {} {
+# {mode tag figure port ps}: setup and hold time of each input, latest and
+# earliest arrival of each output, from the clock edge at the clk pin, at the
+# corners given with their tags
+proc port_figures {mode corners} {
   set period [get_property [get_clocks clk] period]
   set figures {}
-  foreach {corner name} $::corners {
+  foreach {corner name} $corners {
     foreach port [delete_from_list [all_inputs] [get_ports clk]] {
       set times [clock_times report_slack $corner $port]
       if {$times ne ""} {
         lassign $times early late
-        lappend figures [list $name setup [get_full_name $port] [expr {$period - $late}]]
-        lappend figures [list $name hold [get_full_name $port] [expr {-$early}]]
+        lappend figures [list $mode $name setup [get_full_name $port] [expr {$period - $late}]]
+        lappend figures [list $mode $name hold [get_full_name $port] [expr {-$early}]]
       }
     }
     foreach port [all_outputs] {
       set times [clock_times report_arrival $corner $port]
       if {$times ne ""} {
         lassign $times early late
-        lappend figures [list $name latest [get_full_name $port] $late]
-        lappend figures [list $name earliest [get_full_name $port] $early]
+        lappend figures [list $mode $name latest [get_full_name $port] $late]
+        lappend figures [list $mode $name earliest [get_full_name $port] $early]
       }
     }
   }
@@ -239,11 +317,13 @@ if {$part eq "block"} {
 
   read_spef -corner slow $views_dir/smd_slice_maxrc.spef
   read_spef -corner fast $views_dir/smd_slice_minrc.spef
-  read_sdc $port_sdc
-  set_propagated_clock [all_clocks]
   set channel [open $block_figures w]
-  foreach row [port_figures] {
-    puts $channel [join $row \t]
+  foreach mode $modes {
+    read_sdc [dict get $port_sdc $mode]
+    set_propagated_clock [all_clocks]
+    foreach row [port_figures $mode $corners] {
+      puts $channel [join $row \t]
+    }
   }
   close $channel
   puts "views: block figures in $block_figures"
@@ -256,14 +336,12 @@ if {![file readable $block_figures]} {
 set block {}
 set channel [open $block_figures]
 foreach line [split [string trim [read $channel]] \n] {
-  lassign [split $line \t] name figure port time
-  dict set block $name $figure $port $time
+  lassign [split $line \t] mode name figure port time
+  dict set block $mode $name $figure $port $time
 }
 close $channel
 
 read_lef $views_dir/smd_slice.lef
-read_liberty -corner slow $views_dir/smd_slice_SS.lib
-read_liberty -corner fast $views_dir/smd_slice_FF.lib
 
 # the block's ports, from the netlist's declarations
 set channel [open $views_dir/smd_slice.v]
@@ -318,72 +396,79 @@ puts [format "LEF: %s %.3f x %.3f um, %d pins" [$master getName] [expr {[$master
 
 # A model's arcs hold the block's clock tree delay, which OpenSTA takes out
 # again under an ideal clock, so the top's clock is propagated, as after its tree.
-read_sdc $port_sdc
-set_propagated_clock [all_clocks]
+# Each mode's models are timed under that mode's constraints.
 set model {}
-foreach row [port_figures] {
-  lassign $row name figure port time
-  dict set model $name $figure $port $time
+foreach mode $modes {
+  read_sdc [dict get $port_sdc $mode]
+  set_propagated_clock [all_clocks]
+  foreach row [port_figures $mode [concat {*}[lmap tag $tags {list ${mode}_$tag $tag}]]] {
+    lassign $row mode name figure port time
+    dict set model $mode $name $figure $port $time
+  }
 }
 
-# comparison: the worst figure of each kind at each corner within the
-# tolerance, and port by port no model optimistic by more than the tolerance.
-# A model that is pessimistic at a port is safe for the top, and is listed; at
-# more than the pessimism bound it would cost the top real margin, and fails.
+# comparison: the worst figure of each kind in each mode and at each corner
+# within the tolerance, and port by port no model optimistic by more than the
+# tolerance. A model that is pessimistic at a port is safe for the top, and is
+# listed; at more than the pessimism bound it would cost the top real margin,
+# and fails.
 set pessimism_bound 5.0
 puts ""
-puts [format "%-6s %-18s %9s %9s %7s %10s %11s %6s %s" corner figure model block worst optimistic pessimistic ports \
-  "failing"]
-foreach {corner name} $corners {
-  foreach {figure label worst sign} {setup "input setup" max 1 hold "input hold" max 1 latest "output delay max" max 1
-      earliest "output delay min" min -1} {
-    if {![dict exists $block $name $figure] || ![dict exists $model $name $figure]} {
-      puts "FAIL: no $label at $name"
-      incr failed
-      continue
-    }
-    set block_times [dict get $block $name $figure]
-    set model_times [dict get $model $name $figure]
-    set optimistic 0.0
-    set pessimistic 0.0
-    set over 0
-    dict for {port time} $block_times {
-      if {![dict exists $model_times $port]} {
-        puts "FAIL: $name $label of $port: no arc in the model"
-        incr over
+puts [format "%-5s %-6s %-18s %9s %9s %7s %10s %11s %6s %s" mode corner figure model block worst optimistic \
+  pessimistic ports failing]
+foreach mode $modes {
+  foreach name $tags {
+    foreach {figure label worst sign} {setup "input setup" max 1 hold "input hold" max 1 latest "output delay max" max 1
+        earliest "output delay min" min -1} {
+      if {![dict exists $block $mode $name $figure] || ![dict exists $model $mode $name $figure]} {
+        puts "FAIL: no $label in mode $mode at $name"
+        incr failed
         continue
       }
-      # positive: the model asks more of the top than the block needs
-      set margin [expr {$sign * ([dict get $model_times $port] - $time)}]
-      set optimistic [expr {min($optimistic, $margin)}]
-      set pessimistic [expr {max($pessimistic, $margin)}]
-      if {$margin < -$tolerance || $margin > $pessimism_bound} {
-        incr over
-        if {$over <= 5} {
-          puts [format "FAIL: %s %s of %s: model %.2f ps, block %.2f ps" $name $label $port \
+      set block_times [dict get $block $mode $name $figure]
+      set model_times [dict get $model $mode $name $figure]
+      set optimistic 0.0
+      set pessimistic 0.0
+      set over 0
+      dict for {port time} $block_times {
+        if {![dict exists $model_times $port]} {
+          puts "FAIL: $mode $name $label of $port: no arc in the model"
+          incr over
+          continue
+        }
+        # positive: the model asks more of the top than the block needs
+        set margin [expr {$sign * ([dict get $model_times $port] - $time)}]
+        set optimistic [expr {min($optimistic, $margin)}]
+        set pessimistic [expr {max($pessimistic, $margin)}]
+        if {$margin < -$tolerance || $margin > $pessimism_bound} {
+          incr over
+          if {$over <= 5} {
+            puts [format "FAIL: %s %s %s of %s: model %.2f ps, block %.2f ps" $mode $name $label $port \
+              [dict get $model_times $port] $time]
+          }
+        } elseif {$margin > $tolerance} {
+          puts [format "pessimistic: %s %s %s of %s: model %.2f ps, block %.2f ps" $mode $name $label $port \
             [dict get $model_times $port] $time]
         }
-      } elseif {$margin > $tolerance} {
-        puts [format "pessimistic: %s %s of %s: model %.2f ps, block %.2f ps" $name $label $port \
-          [dict get $model_times $port] $time]
       }
-    }
-    dict for {port time} $model_times {
-      if {![dict exists $block_times $port]} {
-        puts "FAIL: $name $label of $port: an arc in the model only"
+      dict for {port time} $model_times {
+        if {![dict exists $block_times $port]} {
+          puts "FAIL: $mode $name $label of $port: an arc in the model only"
+          incr over
+        }
+      }
+      set model_worst [tcl::mathfunc::$worst {*}[dict values $model_times]]
+      set block_worst [tcl::mathfunc::$worst {*}[dict values $block_times]]
+      set worst_difference [expr {$model_worst - $block_worst}]
+      if {abs($worst_difference) > $tolerance} {
+        puts [format "FAIL: %s %s worst %s: model %.2f ps, block %.2f ps" $mode $name $label $model_worst \
+          $block_worst]
         incr over
       }
+      puts [format "%-5s %-6s %-18s %9.2f %9.2f %7.2f %10.2f %11.2f %6d %d" $mode $name $label $model_worst \
+        $block_worst $worst_difference $optimistic $pessimistic [dict size $block_times] $over]
+      incr failed $over
     }
-    set model_worst [tcl::mathfunc::$worst {*}[dict values $model_times]]
-    set block_worst [tcl::mathfunc::$worst {*}[dict values $block_times]]
-    set worst_difference [expr {$model_worst - $block_worst}]
-    if {abs($worst_difference) > $tolerance} {
-      puts [format "FAIL: %s worst %s: model %.2f ps, block %.2f ps" $name $label $model_worst $block_worst]
-      incr over
-    }
-    puts [format "%-6s %-18s %9.2f %9.2f %7.2f %10.2f %11.2f %6d %d" $name $label $model_worst $block_worst \
-      $worst_difference $optimistic $pessimistic [dict size $block_times] $over]
-    incr failed $over
   }
 }
 
@@ -392,5 +477,6 @@ if {$failed} {
   puts "check: FAIL"
   exit 1
 }
-puts "views readback: worst figures within $tolerance ps of the block's own timing at SS and FF, no port optimistic"
+puts "views readback: worst figures within $tolerance ps of the block's own timing in modes func and shift at SS and\
+  FF, no port optimistic"
 puts "check: PASS"
