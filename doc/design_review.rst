@@ -173,3 +173,43 @@ Four changes of the closure work altered the floorplan or the layout's structure
      - low
      - The specification gives the reason as the tree builder's behaviour with any dont_touch flip-flop, and states that repair leaves the unloaded cell in place.
      - Size report of run 07: all 658 spare cells present after the ECO stage.
+
+Power re-spin
+-------------
+
+Release 1.2 changed the clocking and the codeword drivers for power: a clock gate ahead of each SRAM, a clock tree of buffers sized to their loads, and smaller codeword drivers and repeaters (smd_slice specification, sections Units, Clocking and Floorplan). The changes were read by a reviewer who had no part in them and got the requirements, the specification, the interface and the changed files, and worked the cases through with figures from the kit's Liberty. The cases that showed no fault were the gate's enable setup at SS (it comes from registers, never from the ring select, with 55 to 71 ps of setup), its hold at FF, a table write, a read in the cycle after a write, reset, scan shift and capture, and every consumer of ``read_data``, each of which takes it only in the cycle after an access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The macro's clock pin is 25 fF. An ICGx1 driving it alone gives a slew of 385 ps at SS and delays it by 194 ps, far outside the macro's 227 ps limit and the 25 ps balance with its unit's registers.
+     - high
+     - The tree builder puts a buffer on every gated net, this one too: each SRAM gate drives one BUFx12 that drives the macro. The clock tree stage now stops if an SRAM's clock pin has no buffer ahead of it, and its 25 ps balance check stands. The specification says so.
+     - Clock tree stage of run 11 (16 BUFx12 behind the 16 gates) and the sign-off clocks and electrical checks of run 11. Passed.
+   * - P2
+     - A leaf of 16 clock-gate pins (2.19 fF each) and 12 fF of wire on a BUFx4 has a slew of about 94 ps at TT, over the 60 ps clock slew limit. The flow sets the builder no slew target.
+     - medium
+     - The builder sizes each buffer to its load from the list, and 68 leaves of run 11 are BUFx12 and 336 BUFx6f. The specification's sentence is limited to leaves of flip-flops.
+     - Sign-off clocks check of run 11: clock slew at TT within 60 ps on every clock pin. Passed. No target was given to the builder.
+   * - P3
+     - At the specification's full rate every SRAM is accessed in about 98% of cycles, so the gates save about 1 mW there. The 34 mW saving comes from the bench workload's cycles without an access (56%), mostly its table loads.
+     - medium
+     - The specification, the integration notes and the README give the saving with its cause, the SRAMs' power at full rate and the block's power with the SRAMs at the requirements' figures.
+     - Stated in run 10 and the integration notes, section Power. No power run with activity from the sustained part of the workload alone.
+   * - P4
+     - The gated macro sees no clock edge without ``ce_in``, so its model's branch that leaves ``rd_out`` unknown after an idle cycle is never reached, and a consumer that read ``rd_out`` a cycle late would pass the bench.
+     - low
+     - None in the design: no consumer reads it late. The testbench is locked for this release, so no checker was bound to the wrappers.
+     - Not covered. Listed in the smd_slice verification document.
+   * - P5
+     - The specification's worst codeword slew (131 ps) was that of the INVx8 and BUFx6f. With INVx4 and BUFx4 the reviewer's estimate is about 160 ps at SS, within the flip-flops' 320 ps.
+     - low
+     - The specification gives the slew of the new cells from the extracted layout.
+     - Sign-off electrical check of run 11. Passed.

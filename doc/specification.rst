@@ -28,29 +28,29 @@ pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
 ============== ====== ====================================================== ==================
 
-SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. After a cycle without an access the macro's output holds its last word, where the models leave it unknown, and no logic reads it then.
+SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. The saving comes from the cycles without an access: at the sustained full rate every macro is accessed in about 98% of the cycles, and the gates save about 1 mW. After a cycle without an access the macro's output holds its last word, and no logic reads it then. The models leave ``rd_out`` unknown only after a clock edge without ``ce_in``, which the gate no longer passes, so a late read would not show as unknown in simulation (design review P4).
 
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,562 cells and 12,603 registers, and the placed block holds the cells below (run 07 in runs/, the release run). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,616 cells and 12,603 registers, and the placed block holds the cells below (run 11 in runs/, the release run of release 1.2; run 07 of release 1.0 beside it). Fill and decap cells are not counted.
 
-=================================================== ========
-cells                                               count
-=================================================== ========
-logic, from synthesis and its remapping by repair   47,345
-repair buffers                                      3,535
-port buffers                                        1,200
-hold delay cells                                    3,949
-clock tree buffers                                  1,570
-codeword repeaters                                  512
-spare cells                                         658
-taps and end caps                                   9,711
-SRAM macros                                         16
-placed in all                                       68,496
-=================================================== ========
+=================================================== ======== ========
+cells                                               run 11   run 07
+=================================================== ======== ========
+logic, from synthesis and its remapping by repair   47,435   47,345
+repair buffers                                      3,639    3,535
+port buffers                                        881      1,200
+hold delay cells                                    4,137    3,949
+clock tree buffers                                  1,899    1,570
+codeword repeaters                                  512      512
+spare cells                                         658      658
+taps and end caps                                   9,711    9,711
+SRAM macros                                         16       16
+placed in all                                       68,888   68,496
+=================================================== ======== ========
 
-The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist. The ECO of release 1.1 (run 09) sweeps 64 logic cells and adds 625, which the split counts by their cells among the repair buffers (520) and the delay cells (105), for 69,057 placed in all.
+The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
 
 Transmit
 --------
@@ -142,18 +142,18 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. The SRAM clock pins hang on the register tree behind their wrappers' clock gates and are balanced with their engine registers, since the recursion runs from a register to an SRAM address pin. Clock gates serve every pipeline stage and register group.
 
-The tree is built with its wires estimated on M5, of buffers that the builder sizes to their loads from BUFx4, BUFx6f, BUFx8 and BUFx12, with a BUFx12 at the root. Release 1.1's tree was BUFx12 throughout, whose internal power was 3.9 mW at TT, and a leaf of 16 clock pins needs no more than a BUFx4 or BUFx6f. A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM clock pin is a leaf of the register tree, balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 13 ps ahead of the mean gets one BUFx4 ahead of it, which adds about 26 ps. An SRAM clock pin left more than 12 ps ahead of its own unit's registers gets one BUFx12 ahead of it, which adds about 22 ps, since an early SRAM clock takes its time out of the recursion's margin. A BUFx4 there, driving the wire to the macro's pin, made three SRAMs 26 to 30 ps late instead. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
+The tree is built with its wires estimated on M5, of buffers that the builder sizes to their loads from BUFx4, BUFx6f, BUFx8 and BUFx12, with a BUFx12 at the root. Release 1.1's tree was BUFx12 throughout, whose internal power was 3.9 mW at TT, while a leaf of 16 flip-flop clock pins needs no more than a BUFx4 or BUFx6f. A leaf of clock gates, whose clock pins are four times a flip-flop's, takes a larger buffer (run 11 has 861 BUFx4, 543 BUFx6f, 5 BUFx8 and 70 BUFx12 leaves). A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM's clock gate drives one BUFx12 that the builder puts on the gated net, and that drives the macro's 25 fF clock pin. The clock tree stage stops if an SRAM's clock pin has no buffer ahead of it, since the ICGx1 alone would give it a slew of 385 ps at SS. The SRAM is balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 13 ps ahead of the mean gets one BUFx4 ahead of it, which adds about 26 ps. An SRAM clock pin left more than 12 ps ahead of its own unit's registers gets one BUFx12 ahead of it, which adds about 22 ps, since an early SRAM clock takes its time out of the recursion's margin. A BUFx4 there, driving the wire to the macro's pin, made three SRAMs 26 to 30 ps late instead. Run 11 has seven leaf trims and no SRAM trim. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
 
-The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 07 in runs/ (commit ``adc3f55``):
+The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 11 in runs/ (commit ``0599e15``):
 
 ====== ====================== =========================== ============================
 corner insertion delay (mean) spread of register arrivals port registers from the mean
 ====== ====================== =========================== ============================
-SS     314 ps                 45 ps                       within 18 ps
-FF     183 ps                 29 ps                       within 11 ps
+SS     291 ps                 59 ps                       within 23 ps
+FF     167 ps                 34 ps                       within 13 ps
 ====== ====================== =========================== ============================
 
-The sign-off command's clocks check on the same layout found a skew of 36 ps and an insertion delay of 324 ps at SS, every port register within 16 ps of the mean, and a clock slew of 29 ps at TT.
+The sign-off command's clocks check on the same layout found a skew of 57 ps and an insertion delay of 289 ps at SS, every port register within 21 ps of the mean, and a clock slew of 52 ps at TT. Release 1.0's tree (run 07) gave 36 ps, 324 ps, 16 ps and 29 ps.
 
 Timing budget
 -------------
@@ -184,17 +184,17 @@ The codeword bus enters on M6 at the west edge within the SRAM row's height. Sta
 
 Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and those of the two nets stand 5.4 um apart in y. For one net the landings of the core grid and of the SRAM grids are offset by 0.18 um, so each period of 10.8 um holds a blocked band of about 0.7 um, one of about 0.52 um and two M6 straps, each with its spacing on both sides. The floorplan script counts the clear tracks from the grid's own shapes: of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread, so every bit has a free track or a grid shape on each side. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track. The scan flip-flops have only an inverted output, so each bit passes three inversions on its way through: stage 1, the INVx4 and stage 2. An INVx1 after stage 2 restores the polarity ahead of the east port buffer, and both go to the bit's row as well.
 
-The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay and the worst slew is 131 ps.
+The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay, and the worst slew at SS is 158 ps with the INVx4 and BUFx4 on the extracted layout of run 11 (131 ps with release 1.1's INVx8 and BUFx6f).
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above, 233.28 x 155.52 um (36,280 um2 of die), which the floorplan script holds as constants from commit ``a916c36`` on. A later RTL change needs a reason from a report, a review or a failing test, and keeps the outline.
+The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above, 233.28 x 155.52 um (36,280 um2 of die), which the floorplan script holds as constants from commit ``a916c36`` on. A later RTL change needs a reason from a report, a review or a failing test, and keeps the outline. Release 1.1 changed the demapper's last stage (section Demapper), and release 1.2 the SRAM wrappers, from the power by group of run 10.
 
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views give about 3.9 mW per macro at full rate, more than the 1.4 mW and 0.5 mW that the requirement assumes, so the drop computed from them is conservative and is an estimate.
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.7 mW gives a drop of 1.90% (run 11). The block's power with the requirement's SRAM figures is lower (45.8 mW), so sign-off's figure bounds the drop. Release 1.1, with every macro clocked every cycle, drew 96.0 mW on the same grid at a drop of 2.12%, which covers the full rate. These figures rest on the typical-only SRAM views and are estimates.
 
 Spare cells
 -----------
@@ -230,13 +230,15 @@ Vt
 
 LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the cells.
 
-Release 1.1 ECO
----------------
+Functional ECO stage
+--------------------
 
-Release 1.1 changes the LLR saturation to -31 to +31 (section Demapper) and is made as a functional ECO on the routed layout of release 1.0, whose placement, clock tree and pins it keeps. The frozen RTL, bench, model and case generator stay in rtl/, tb/, model/ and tests/ as release 1.0 has them, so that ``make`` rebuilds the release 1.0 layout as the ECO's start. The change is held as patches in eco/ (``llr_symmetric_rtl.patch`` for rtl/demap_lane.sv, ``llr_symmetric_tests.patch`` for the model, the case generator and the bench), which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy's design.json names the copied files, and its bench reads the cases that the copy's generator writes.
+A late change to a released layout is made as a functional ECO that keeps the layout's placement, clock tree and pins. The RTL, bench, model and case generator of the release stay as they are, so that ``make`` rebuilds the released layout as the ECO's start, and the change is held as patches in eco/, which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy's design.json names the copied files, and its bench reads the cases that the copy's generator writes. The ECO signs off with a configuration of its own that has the same limits and a ``[frozen]`` table against the start's DEF. eco/ holds no patch in release 1.2.
 
-The ECO stage (``make functional-eco``, flow/functional_eco.tcl) works on the start's final database and stops unless the sha256 of its DEF equals the one recorded for release 1.0 in eco/release_1.0.sha256. The patch comes from the new RTL, synthesized as the release was (``make eco-synth``). flow/eco_patch.py simulates the start's netlist and the new one on the same random values at every register, port and SRAM output, with ``scan_enable`` held low, and finds the registers whose next state differs: bit 0 of each of the 48 LLRs, since every other bit keeps its function. It then walks the new netlist's fan-in of those registers back from their D pins and cuts it at every net that Z3 proves equal to a start net, or to its complement through one inverter, so that the patch holds only gates that the start lacks. A cut may join any start net proved equal to it, and the stage picks the one with a pin nearest to the new cell, at 3 um for each load the net already drives. The D pins of the changed registers move to the patch, and the gates that drove only their old inputs are swept.
+The stage last ran for release 1.1, on the routed layout of release 1.0 (run 09), where it saturated the LLRs at -31 to +31. Release 1.2 folds that change into rtl/, tb/, model/ and tests/ and builds a new layout, whose final DEF's hash is in eco/start.sha256 as the start of the next ECO.
+
+The ECO stage (``make functional-eco``, flow/functional_eco.tcl) works on the start's final database and stops unless the sha256 of its DEF equals the one recorded in eco/start.sha256. The patch comes from the new RTL, synthesized as the release was (``make eco-synth``). flow/eco_patch.py simulates the start's netlist and the new one on the same random values at every register, port and SRAM output, with ``scan_enable`` held low, and finds the registers whose next state differs (for release 1.1, bit 0 of each of the 48 LLRs). It then walks the new netlist's fan-in of those registers back from their D pins and cuts it at every net that Z3 proves equal to a start net, or to its complement through one inverter, so that the patch holds only gates that the start lacks. A cut may join any start net proved equal to it, and the stage picks the one with a pin nearest to the new cell, at 3 um for each load the net already drives. The D pins of the changed registers move to the patch, and the gates that drove only their old inputs are swept.
 
 A patch goes on spare cells, as a metal-only change, only if the spares within 25 um of the changed registers, the size of a spare tile, hold a cell of each function that it needs. Otherwise the new cells are placed in free sites beside their logic, and a spare of the same function takes a new cell's place where it stands nearer to the cell's logic than the free site. Each new cell starts at the mean place of the pins on its nets and is legalized with every start cell locked. Timing repair then changes only new cells, with every start cell locked and held by dont_touch, and with every net held that is neither on the patch nor in its fan-in. A second repair on the extracted wires follows if the worst setup slack at SS is under 10 ps after the first route. The stage stops if any start cell has moved or changed master, reroutes only the nets whose pins changed, and fills the rows again.
 
-The ECO's sign-off configuration, signoff/smd_slice_eco.toml, has the limits of release 1.0 and a ``[frozen]`` table against the start's DEF that keeps its ports, pins, pin order, outline, placement and clock tree. Only the swept gates are excepted. The counts, distances and timing of the ECO of release 1.1 are given in the record of its release run (run 09).
+Release 1.1's sign-off configuration for the ECO had the limits of release 1.0 and a ``[frozen]`` table against the start's DEF that kept its ports, pins, pin order, outline, placement and clock tree, with only the swept gates excepted. The counts, distances and timing of that ECO are given in the record of its release run (run 09).
