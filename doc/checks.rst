@@ -3,12 +3,12 @@ smd_slice project checks
 
 smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Six short checks of the project's own hold the layout, the netlists and the reset behaviour to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset and Scan). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
 
-The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them on the layout of release 1.1, with the variables below set to the ECO's DEF, SPEF and netlist in ``build/eco``, the patched RTL and its cases (``ECO_CHECK_VARS`` in the Makefile), and ``make signoff-1.0`` on the layout of release 1.0.
+The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them and the views readback on the final layout, after the sign-off command.
 
 ================= ======================================== ===========================================
 target            script                                   default input
 ================= ======================================== ===========================================
-check-floorplan   ``checks/floorplan_check.py``            routed DEF if there is one, else placed DEF,
+check-floorplan   ``checks/floorplan_check.py``            final DEF if there is one, else placed DEF,
                                                            and the floorplan DEF
 check-scan        ``checks/write_netlist.tcl``,            netlist written from that DEF
                   ``checks/scan_check.py``
@@ -23,9 +23,9 @@ The inputs can be given on make's command line:
 ===================== ==================================================================
 variable              default
 ===================== ==================================================================
-CHECK_DEF             ``build/flow/route/smd_slice.def``, else ``build/flow/place/smd_slice.def``
+CHECK_DEF             ``build/flow/eco/smd_slice.def``, else the route or place stage's DEF
 CHECK_FLOORPLAN_DEF   ``build/flow/floorplan/smd_slice.def``
-CHECK_SPEF            ``build/flow/route/smd_slice.spef`` when it exists
+CHECK_SPEF            ``build/flow/eco/smd_slice.spef``, else the route stage's, when one exists
 CHECK_SYNTH           ``build/flow/synth/smd_slice.v`` (empty for the RTL alone)
 CHECK_RTL             ``rtl/*.sv``
 CHECK_CASES           ``tests/cases/workload``
@@ -108,7 +108,7 @@ It was seen to fail on a copy of the placed DEF in which every LVT logic gate, i
 Recursion slack
 ---------------
 
-``make check-recursion`` reports setup slack at SS on the shell recursion alone, from every ``operand_*`` register of the four shell engines (the operand and read registers) to the count table's ``addr_in`` and ``ce_in`` pins, the D pins of the context registers and the enable pins of the context clock gates, under ``constraints/func.sdc``. The worst slack must be at least 15 ps (specification, section Shell recursion). On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every group of end points must match at least one pin, so a renamed register fails the check instead of leaving it out.
+``make check-recursion`` reports setup slack at SS on the shell recursion alone, from every ``operand_*`` register of the four shell engines (the operand and read registers) to the count table's ``addr_in`` and ``ce_in`` pins and the enable of its clock gate, the D pins of the context registers and the enable pins of the context clock gates, under ``constraints/func.sdc``. The worst slack must be at least 15 ps (specification, section Shell recursion). On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every group of end points must match at least one pin, so a renamed register fails the check instead of leaving it out.
 
 It was seen to fail on a copy of the placed DEF in which shell engine 1's table was moved to the south-east corner (-14.8 ps), and on a DEF path that does not exist.
 
@@ -132,20 +132,20 @@ setup and hold                no negative slack at SS or FF in the flow's own ti
                               half runs across on any layer but M6 for more than 1 um
 ============================= ==============================================================
 
-The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 131 ps in the sign-off extraction. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
+The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 158 ps at SS in the sign-off extraction of run 11. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
 
 The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.
 
 ECO stage
 ---------
 
-The functional ECO of release 1.1 (smd_slice specification, section Release 1.1 ECO) holds three checks of its own in flow/functional_eco.tcl, and ``make eco-gate`` holds its layout to the bars of the flow gate above (``--stage functional_eco`` with the ECO's DEF).
+The functional ECO stage (smd_slice specification, section Functional ECO stage) holds three checks of its own in flow/functional_eco.tcl. For release 1.1 its layout was also held to the bars of the flow gate above (``--stage functional_eco`` with the ECO's DEF).
 
-- Start. Before it reads the database, the stage compares the sha256 of the start's DEF with the one in eco/release_1.0.sha256, which is the hash of run 07's final DEF, and stops on any difference. It was seen to stop on a copy of that file with another hash.
+- Start. Before it reads the database, the stage compares the sha256 of the start's DEF with the one in eco/start.sha256 (for release 1.1, run 07's final DEF; now release 1.2's), and stops on any difference. It was seen to stop on a copy of that file with another hash.
 - Spares. The stage counts the patch's gates by function against the spare cells of that function within 25 um of the changed registers. If the spares would hold the whole patch, the ECO has to be metal-only, and the stage stops with that message, since it adds cells.
 - Start cells. After each legalization the stage compares every start cell's place and master with the start, and stops if any differs. An earlier version of the stage, which held the start cells by dont_touch but did not lock them, stopped on four start cells that timing repair had shifted by one to three sites.
 
-flow/eco_patch.py stops if a register of the new netlist is not in the start, if a net that begins a cone (register, port or SRAM output) matches no start net, or if Z3 gives any answer but sat or unsat. Every cut is proved before it is made, and the patched netlist is proved equal to the new RTL by sign-off's ``equiv`` and ``rtl`` checks and by the equivalence job (``make eco-equivalence``).
+flow/eco_patch.py stops if a register of the new netlist is not in the start, if a net that begins a cone (register, port or SRAM output) matches no start net, or if Z3 gives any answer but sat or unsat. Every cut is proved before it is made, and the patched netlist is proved equal to the new RTL by sign-off's ``equiv`` and ``rtl`` checks and by the equivalence job.
 
 Views readback
 --------------
@@ -160,11 +160,11 @@ The first session reads each of the four SDC views, of modes func and shift at S
 
 It also fails when the SS and FF views of mode func differ in anything but their comments, port budgets and drivers, because one session times both corners with one set of constraints.
 
-The same session then times the final netlist flat with its SPEF at SS and FF, with the SS view of mode func less its port budgets and drivers, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. In a second session it reads the LEF abstract and both timing models behind a wrapper that puts every port on a top port, and times the same figures. It fails when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps at either corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
+The same session then times the final netlist flat with its SPEF at SS and FF, first with the SS view of mode func less its port budgets and drivers, then with that of mode shift read over it, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. Reading shift over func is sound only while the two modes' constraints differ in the clock period and the case analysis alone, so the session fails if they differ in anything else. For mode shift it reads the SEQ libraries with the clock gates' open-state condition taken off, as sign-off does, since the kit's gates pass no rising edge in OpenSTA while ``SE`` is held at 1. In a second session it reads the LEF abstract and the four timing models behind a wrapper that puts every port on a top port, and times the same figures, each mode under its own constraints. It fails when a model is missing, when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps in any mode and corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
 
-The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In run 07 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic.
+The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In runs 07 and 09 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic. On the layout of run 11 the check fails: ``dsp_symbol_ready`` is 7.64 ps pessimistic in its SS hold time, where the last gate of its path, an OA331x1 with its inputs tied in two pairs, has a rising delay of 21.2 ps in the layout tool and 29.8 ps in OpenSTA, and ``fec_rx_ready`` is 1.73 ps (SS) and 1.12 ps (FF) optimistic in its setup time, through a chain of FAx1 carry outputs. The shift models give the same figures as the func models within 0.01 ps. signoff/pending lists the failure.
 
-It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, and on a views folder without the FF model. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons, by up to 36 ps, which is why the layout tool writes the models.
+It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, on a views folder without the FF model, on copies of the shift models at SS and FF with one arc 3 ps optimistic, on a folder without the FF shift model, and on shift SDC views with an added ``set_false_path``. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons on run 07's layout, by up to 36 ps, and on run 11's failed 763 ports of each kind by up to 26 ps, which is why the layout tool writes the models.
 
 On the views of the release 1.0 layout it failed on four copies with one SDC view changed:
 
@@ -179,3 +179,13 @@ func at FF, reference pin moved to the register's D pin  no register clock pin
 ======================================================== ==========================================================
 
 A copy whose SDC view of mode shift at SS defines and calls a proc of its own passed.
+
+Power by group
+--------------
+
+``make power-groups`` is a report, not a bar. ``flow/power_groups.py`` splits the sign-off power check's per-instance table (``build/signoff/smd_slice/power/instances.tsv``, or ``POWER_SIGNOFF``) into the groups of the runs' power tables, with the layout's DEF for each instance's cell and nets and the kit's LEF for pin directions, and ``flow/leakage.tcl`` gives each instance's leakage at SS and FF from the final netlist in OpenSTA. The script stops on an unparsed line, a missing file, an instance that is in the table but not in the layout or the other way round, an instance without leakage at a corner, or groups whose sum differs from the table's by more than 1 uW. It was seen to stop on a table line cut short, on a table with an extra or a missing instance, on a DEF without one instance, on a table with one total raised by 2 uW, on an activity line without its closing brace, on a leakage file without one instance, on a missing file, on a missing cell LEF, and, in flow/leakage.tcl, on an unknown corner and a netlist cell without a view.
+
+Port moves
+----------
+
+``flow/port_moves.py`` compares the views readback's flat port figures of two releases and writes every figure of mode func that moved by more than 2 ps, and the table by port group of the smd_slice integration notes. It stops on an unparsed line and when the two inputs do not hold the same figures, and was seen to stop on a line with three fields and on an input cut to 100 lines.

@@ -194,7 +194,7 @@ The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above,
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.7 mW gives a drop of 1.90% (run 11). The block's power with the requirement's SRAM figures is lower (45.8 mW), so sign-off's figure bounds the drop. Release 1.1, with every macro clocked every cycle, drew 96.0 mW on the same grid at a drop of 2.12%, which covers the full rate. These figures rest on the typical-only SRAM views and are estimates.
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.7 mW gives a drop of 1.62% on VDD and 1.90% on VSS (run 11). The block's power with the requirement's SRAM figures is lower (45.8 mW), so sign-off's figure bounds the drop. Release 1.1, with every macro clocked every cycle, drew 96.0 mW on the same grid at a drop of 2.12%, which covers the full rate. These figures rest on the typical-only SRAM views and are estimates.
 
 Spare cells
 -----------

@@ -15,8 +15,10 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 07    adc3f55 release   +29.0     0         +6.8     0         0       9,517    07_release.rst
 08    b29f84a ECO       +25.0     0         +6.8     0         0       9,575    08_eco_record.rst
 09    7326ec6 release   +25.0     0         +6.8     0         0       9,575    09_release_1_1.rst
+10    59e26a3 routed    +17.7     0         +4.6     0         n/a     n/a      10_power_recovery.rst
+11    0599e15 release   +22.4     0         +5.9     0         0       9,382    11_release_1_2.rst
 ===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
 
-The pictures placed.png and routed.png are the flow's own pictures of run 07, reduced by ``make pictures``. Release 1.1 keeps that layout but for the ECO's 625 new and 64 swept cells in the demapper lanes. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of run 07, after the release run had passed against run 06's record. Runs 06 to 09 are clean clones built into empty folders. Run 07 is the release run of release 1.0 and run 09 that of release 1.1, both at the release bar. Runs 08 and 09 start from the release 1.0 layout that the frozen files rebuild and run the functional ECO on it; runs/signoff.csv gained the rows of ``smd_slice-eco`` from run 08's ``--record`` run.
+The pictures placed.png and routed.png are the flow's own pictures of run 11, reduced by ``make pictures``. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of the release commit, before the release run, which compares its figures with it. Runs 06 to 09 and 11 are clean clones built into empty folders. Run 07 is the release run of release 1.0, run 09 that of release 1.1 and run 11 that of release 1.2, each at the release bar. Runs 08 and 09 start from the release 1.0 layout and run the functional ECO on it. Run 10 is the power breakdown of run 09 and two trial layouts of release 1.2's measures, judged by the sign-off command's power and slack checks alone; its row gives trial B, whose measures run 11 keeps with release 1.1's pins. runs/port_moves_1_1_to_1_2.tsv, written by flow/port_moves.py, lists the port figures of mode func that moved by more than 2 ps from release 1.1 to release 1.2.
