@@ -180,7 +180,7 @@ The label-port checks of the drains run were seen to fail on copies under ``buil
 LLR range of release 1.1
 ------------------------
 
-Release 1.1 saturates every LLR to -31 to +31 (interface document, section Demapping) and is made as an ECO on the release 1.0 layout. The frozen model, testbench and cases stay as they are. The test changes are a patch, ``eco/llr_symmetric_tests.patch``, which ``make eco-source`` applies after the RTL patch to a copy in ``$(ECO_DIR)/src``. The copy's generator then writes the copy's cases, and every bench run of the copy's design description reads them through ``+cases``. The patch changes the following:
+Release 1.1 saturates every LLR to -31 to +31 (interface document, section Demapping) and was made as an ECO on the release 1.0 layout, with the model, testbench and cases of release 1.0 kept as they were and the test changes held as a patch that the ECO stage applied to a copy. Release 1.2 folds that patch into model/, tb/ and tests/, and its testbench is the locked copy of release 1.1's, which holds the function fixed while the implementation changes. The patch changed the following:
 
 - Model. ``LLR_MIN`` is -31, for saturated differences and shared ones alike. ``llr_terms`` gives the shared value or the shifted difference of each label bit before saturation, which the generator uses to place the cases below. The self-test also checks that the range is symmetric and that a shared one, a difference of -256 and a difference of exactly -32 all give -31.
 - Testbench. ``+cases=DIR`` names the folder of the case files, ``tests/cases`` by default, so the frozen runs still read the committed cases. Any ``fec_llr`` transfer that holds -32 fails, whatever the cases expect. An LLR mismatch also names the first LLR that differs, by lane and label bit, with both values in decimal.
@@ -206,9 +206,9 @@ A shared one is a label bit that both levels of its dimension have set. The othe
 Results
 ^^^^^^^
 
-On the ECO's RTL the design, bench and coverage checks of ``signoff/smd_slice_eco.toml`` pass, and so do all eight runs. The workload run gives 4.000 symbols a cycle, a transmit latency of 36 cycles and 9,625 cycles, as in release 1.0, and the runs take 7,081 to 11,640 cycles. The errors run takes 10,203 cycles, against 9,861 in the frozen run without the directed cases. The runs reach 100% of the lines (639 of 639) and 99.6% of the branches (234 of 235), with the same branch not reached as in release 1.0.
+On the ECO's RTL the design, bench and coverage checks of release 1.1's ECO configuration passed, and so did all eight runs. The workload run gives 4.000 symbols a cycle, a transmit latency of 36 cycles and 9,625 cycles, as in release 1.0, and the runs take 7,081 to 11,640 cycles. The errors run takes 10,203 cycles, against 9,861 in the frozen run without the directed cases. The runs reach 100% of the lines (639 of 639) and 99.6% of the branches (234 of 235), with the same branch not reached as in release 1.0.
 
-The new testbench and cases were also run on release 1.0's RTL, in a copy with the tests patch alone. Every run fails at the first LLR beat that holds a -32, where the cases expect -31:
+The new testbench and cases were also run on release 1.0's RTL, in a copy with the tests patch alone (run 09). Every run fails at the first LLR beat that holds a -32, where the cases expect -31:
 
 =================== ========== ==== =========
 run                 first beat lane label bit
@@ -243,6 +243,25 @@ default 30 of 30      19 of 20
 ======= ============= =============
 
 Every survivor is one of release 1.0 in the same draw, as listed in section Coverage and mutants, so the ECO adds none. Draws 2 and 4 each place one mutant on the multiplexer that selects an LLR in the last demapper stage, and both are caught.
+
+Release 1.2
+-----------
+
+Release 1.2 clocks each SRAM through a clock gate of its own, enabled by the same request that drives its ``ce_in``. It changes no port's behaviour. The locked testbench passes all eight runs on it, with 4.000 symbols a cycle and a transmit latency of 36 cycles in the workload run, 100% of the lines and 99.6% of the branches, and the equivalence of the final netlist with the RTL holds (run 11). The mutants were drawn by default and with ``--seed`` 1 to 4:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      19 of 20
+1       30 of 30      18 of 20
+2       27 of 30      19 of 20
+3       28 of 30      20 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+Every survivor is one of release 1.0 in the same draw, as listed in section Coverage and mutants (the SRAM write data bit of draw 2 now stands at line 22 of the wrapper), so the clock gates add none.
+
+The models leave ``rd_out`` unknown after a clock edge without ``ce_in``, and the gated macro no longer sees one, so a consumer that read ``read_data`` one cycle late would now pass the bench where it failed before (design review, row P4). No consumer does: each takes ``read_data`` only in the cycle after its access. No checker was added, since the testbench is locked for this release.
 
 Running
 -------
