@@ -4,10 +4,22 @@ design = "design.json"
 [vars]
 flow = "build/flow"
 
+# release 1.3 is a metal-only ECO of release 1.2's layout; the equivalence
+# compares it with release 1.3's RTL as synthesized
 [files]
-synth = "$flow/synth/smd_slice.v"
-def = "$flow/eco/smd_slice.def"
+synth = "$flow/release/synth/smd_slice.v"
+def = "$flow/metal_eco/smd_slice.def"
 gds = "$flow/final/smd_slice.gds"
+
+# Release 1.2's masks are taken to be made: every cell keeps its master and
+# place, fill included, and only signal wires and vias change.
+[frozen]
+start = "$flow/eco/smd_slice.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+# the supply layers above the signal ones stay as they were; M1 to M7 and
+# their vias are free
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the sequence bit of release 1.3 is wired on spare cells of release 1.2, whose DEF the ECO stage checks against eco/start.sha256"
 
 [[mode]]
 name = "func"
