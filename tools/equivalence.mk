@@ -11,7 +11,7 @@ EQ_WALL_S ?= 900
 EQ_RSS_GB ?= 8
 
 # the latest layout database, else the synthesized netlist
-EQ_NETLIST_DB ?= $(firstword $(wildcard $(foreach stage,eco route cts place,$(FLOW_DIR)/$(stage)/smd_slice.odb)))
+EQ_NETLIST_DB ?= $(firstword $(wildcard $(foreach stage,metal_eco eco route cts place,$(FLOW_DIR)/$(stage)/smd_slice.odb)))
 EQ_NETLIST ?= $(if $(EQ_NETLIST_DB),$(EQ_DIR)/netlists/$(subst /,_,$(basename $(EQ_NETLIST_DB))).v,$(FLOW_DIR)/synth/smd_slice.v)
 EQ_HINTS ?= $(wildcard $(FLOW_DIR)/synth/stages)
 EQ_RUN_DIR ?= $(EQ_DIR)/runs/$(subst /,_,$(basename $(patsubst $(EQ_DIR)/netlists/%,%,$(EQ_NETLIST))))
