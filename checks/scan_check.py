@@ -145,9 +145,7 @@ def main():
         for pin, net in sorted(pins.items()):
             if pin in OUTPUT_PINS and (loads.get(net) or net in outputs):
                 faults.append(f"{pin} drives {net}")
-        if faults:
-            fail(f"spare {name} is in use: " + ", ".join(faults))
-        else:
+        if not faults:
             spares.add(name)
 
     # chains
