@@ -79,9 +79,8 @@ Two input ports are pessimistic by more than 1 ps in the hold models, ``dsp_symb
 CI
 --
 
-A clean clone of the same commit passed ``.ci/run`` with an empty ``HOME``, the equivalence job included (tools/README.rst names its tool)::
+A clean clone of the same commit passed ``.ci/run`` with an empty ``HOME``, the equivalence job included (tools/README.rst names its tool). Its ``build/`` link pointed to a new folder with 0 entries at the start::
 
-    build: /var/cache/smd_ci.AX59u1, 0 entries at the start
     start: 2026-12-23 04:08:33 UTC
     8 passed, 0 failed
     time: 448 s
