@@ -72,7 +72,7 @@ ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/ec
   flow/final_reports.tcl $(ROUTE_HOOK)
 METAL_ECO_INPUTS := $(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef \
   eco/start.sha256 $(SDC_FILE) flow/setup.tcl flow/metal_eco.tcl flow/clocks.tcl flow/codeword.tcl flow/reports.tcl \
-  flow/final_reports.tcl flow/views_recursion.tcl
+  flow/final_reports.tcl flow/views_recursion.tcl flow/metal_eco_readback.tcl
 RELEASE_SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
 GDS_INPUTS := $(FLOW_DIR)/metal_eco/smd_slice.def flow/gds.py
 

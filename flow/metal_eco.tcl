@@ -143,7 +143,7 @@ proc mean_place {insts} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 set sequence_kinds {nand2_0 inv_0 nand2_1 xor2 oa21 nor2_0 buf sdfh}
-set status_kinds {ao22 tiehi}
+set status_kinds {ao22}
 set sequence_cluster [pick_cluster "the sequence register" $sequence_kinds [mean_place [list $beat_0 $beat_1 $unit_reset]]]
 set status_cluster [pick_cluster "the status bit's select" $status_kinds [center $status_2]]
 foreach kind $sequence_kinds {
@@ -323,7 +323,6 @@ set toggled [new_net u_rx_bits_out.eco_sequence_toggled]
 set sequence_next [new_net u_rx_bits_out.eco_sequence_next]
 set sequence_n [new_net u_rx_bits_out.eco_sequence_n]
 set select [new_net u_rx_bits_out.eco_status_2_sequence]
-set high [new_net u_rx_bits_out.eco_status_2_high]
 set status_2_new [new_net u_rx_bits_out.eco_status_2_next]
 
 # beat 0 moving in, from the beat counter
@@ -358,18 +357,24 @@ attach $flop SI $scan_delayed
 attach $flop SE $scan_branch
 attach $link_next SI $sequence_n
 
-# status bit 2 takes the sequence bit in beat 0
+# Status bit 2 takes the sequence bit in beat 0. AO22's B2 takes beat 0 as
+# well, which the select implies, in place of a tie-high: sign-off counts a
+# spare tie cell with an open output as no cell, and would count it added.
 attach [dict get $spare nor2_0] A $zero_n
 attach [dict get $spare nor2_0] B $sequence_n
 attach [dict get $spare nor2_0] Y $select
-attach [dict get $spare tiehi] H $high
 attach [dict get $spare ao22] A1 $zero_n
 attach [dict get $spare ao22] A2 $status_2_old
 attach [dict get $spare ao22] B1 $select
-attach [dict get $spare ao22] B2 $high
+attach [dict get $spare ao22] B2 $zero
 attach [dict get $spare ao22] Y $status_2_new
 attach $status_2 D $status_2_new
-puts "metal eco: [dict size $spare] spares connected, [llength $new_nets] nets added"
+puts "metal eco: [dict size $spare] spares connected for the sequence bit"
+
+# the timing models' two ports that the readback failed in release 1.2
+set readback_edits {}
+source [file dirname [info script]]/metal_eco_readback.tcl
+puts "metal eco: [llength $readback_edits] pins moved for the readback, [llength $new_nets] nets added in all"
 
 # only the nets whose pins changed are routed again
 set count 0
@@ -430,6 +435,9 @@ foreach {check delay corner} {setup max slow hold min fast hold min slow} {
     set path [lindex [find_timing_paths -to [sta::find_pin $pin] -path_delay $delay -corner $corner] 0]
     puts $channel [format "slack %s %s %s %.1f ps" $check $corner $pin [get_property $path slack]]
   }
+}
+foreach edit $readback_edits {
+  puts $channel "readback_edit $edit"
 }
 close $channel
 report_checks -to [list [$flop getName]/D [$status_2 getName]/D] -path_delay max -corner slow -fields {slew cap fanout} \
