@@ -159,10 +159,13 @@ status meaning
 ====== =========================================================================
 bit 0  over the cap: the rings weigh more than 14
 bit 1  index error: not over the cap, and ``I`` is at least 2^26
-5:2    zero
+bit 2  sequence bit: 0 in the first frame after reset, else the inverse of the frame before
+5:3    zero
 ====== =========================================================================
 
 A frame with status bit 0 carries the index accumulated before its first over-cap position. A frame with status bit 1 carries ``I`` bits 25:0. No frame that the mapper sends with the default tables is flagged.
+
+Flagged frames take part in the sequence like any other frame.
 
 Configuration packets
 ---------------------
@@ -224,6 +227,8 @@ Reset
 - The pass-through registers are not reset, and the codeword bus passes in every cycle, in reset too.
 
 The minimum reset length is one cycle: ``rst_n`` low at one rising edge of ``clk`` resets the whole block. A frame that was partly sent on ``fec_tx`` or ``fec_label`` when reset came is discarded by the frame assembly rules, and the senders' next beat 0 starts a new frame.
+
+Reset restarts the sequence bit of ``fec_rx``. The first frame whose beat 0 is transferred after cycle ``n + 1`` has 0, also when reset cut the frame before it after its beat 0 or cleared a beat 0 that was waiting for ``fec_rx_ready``.
 
 Flow control and throughput
 ---------------------------

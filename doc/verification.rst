@@ -119,6 +119,9 @@ reset          One-cycle resets in mid-traffic and in mid-frame with the senders
                transfer in the first cycle each ready is high, back-to-back resets, a five-cycle
                reset with the outputs stalled, priors and shift cleared while the tables are kept.
                Then 60 one-cycle resets, 4 to 63 cycles after the three inputs start together.
+sequence       The sequence bit of ``fec_rx``: beat 0 held by ``fec_rx_ready``, flagged frames in    release 1.3
+               mid-run, resets between frames, with beat 0 waiting and inside a frame, and random
+               ready (section Sequence bit of release 1.3).
 ============== ===================================================================================== ============
 
 The drain deadlock (a configuration drain must keep the other receive stream open) is finding R1, the demapper level spacing of 16 LSB is R2, and the interrupted transmit frame that must be discarded whole with the next frame mapped right is R3. O1 is covered in every run by the table load and the first frames after it. The four-state reset check and B1 to B3 are outside the testbench.
@@ -261,7 +264,68 @@ default 30 of 30      19 of 20
 
 Every survivor is one of release 1.0 in the same draw, as listed in section Coverage and mutants (the SRAM write data bit of draw 2 now stands at line 22 of the wrapper), so the clock gates add none.
 
-The models leave ``rd_out`` unknown after a clock edge without ``ce_in``, and the gated macro no longer sees one, so a consumer that read ``read_data`` one cycle late would now pass the bench where it failed before (design review, row P4). No consumer does: each takes ``read_data`` only in the cycle after its access. No checker was added, since the testbench is locked for this release.
+The models leave ``rd_out`` unknown after a clock edge without ``ce_in``, and the gated macro no longer sees one, so a consumer that read ``read_data`` one cycle late would pass the bench of release 1.2 (design review, row P4). No consumer does: each takes ``read_data`` only in the cycle after its access. The testbench was locked for that release; release 1.3 adds the check below.
+
+SRAM read window
+----------------
+
+The SRAM models keep the read word on ``rd_out`` only in the cycle after its access. From a period and a quarter after the access, unless another access came first, they drive the word's inverse, so a consumer that took ``read_data`` a cycle or more late would produce outputs that differ from the model's (design review, row P4). The gated macro sees no clock period, so the models take it as twice the high phase of their clock, which holds for a high phase of 40% to 80% of the period. The inverse is driven rather than unknowns, so that gate-level runs see no pessimism from unknowns. The models set their own time unit, since the four-state simulator rounded the delay to whole nanoseconds without one. All eight runs of release 1.2's bench pass with these models, and so do the four-state reset check and the gate-level runs of the synthesized netlist.
+
+The check was seen to fail on a copy of shell_engine whose root word register (``root_count``) takes ``read_data`` two cycles after the root read instead of one. With the old models all eight runs passed. With the new models all eight failed on the symbol data, for example in the workload run (the values shortened to their low 48 bits)::
+
+    cycle 5533: dsp_symbol beat 4: expected 36ea61d7d5b8 got 3e4a61f2d7b3
+
+The four-state reset check passed that copy with either model, since it compares only the first frames, so it covers none of this.
+
+Sequence bit of release 1.3
+---------------------------
+
+Release 1.3 gives every received frame a sequence bit in status bit 2 (interface document, sections Inverse mapping and Reset). In the model, ``ReceiveSequence`` hands out the bits in the order in which ``fec_rx`` carries the frames and restarts at 0 at every reset. ``inverse_frame`` leaves the bit clear, because it depends on the order of the frames and not on their labels. The generator sets the bit in the expected ``fec_rx`` frames of every run. The self-test checks 0, 1 and 0 over an over-cap, a valid and an over-cap frame, and 0 again after a reset.
+
+The testbench also checks the bit by its own count, whatever the cases expect. Beat 0 of frame ``k`` after a reset, or after the start of the run, must have status bit 2 equal to ``k mod 2`` and status bits 5:3 zero. A mismatch names the frame and the bit, and is reported before the whole beat is compared with the cases.
+
+A label sender that has sent its whole segment goes on with the next segment's beats until the reset comes, and the frames that it sends early carry the old segment's bits. These equal the bits that the cases give them after the reset only if the old segment holds an even number of frames. After an odd number, the generator holds the next segment's first label beat until the reset that starts it. The reset run now sends four label frames instead of three between its last 60 resets, so that the early frames still meet those resets, and its transmit and sample data after that point are drawn anew. A copy of label_in whose ``symbol_valid`` is not reset passes the reset run with three frames held in this way, and fails it with four.
+
+The sequence run (``+test=sequence``) holds the directed cases:
+
+=========================== =========================================================================
+case                        content
+=========================== =========================================================================
+beat 0 held                 ``fec_rx_ready`` low with valid high across beat 0 of seven frames, for 1
+                            to 31 cycles, and across beat 3 of three frames, for 2 to 6 cycles
+flagged frames              four frames over the cap and four with an index error, alone and in runs
+                            of two and three, each followed by valid frames
+reset between frames        after 27 frames, with ``fec_rx`` idle
+reset with beat 0 waiting   after four frames, with beat 0 of the fifth held by ``fec_rx_ready``
+reset inside a frame        beats 0 and 1 of frame 2 sent and beat 2 held, and beats 0 to 2 of frame
+                            3 sent with ``fec_rx_ready`` high, so that beat 3 is lost
+random ready                40 frames at 40% ready, with flagged and random label frames among them
+=========================== =========================================================================
+
+Every reset is followed by frames whose bits are checked. In the first three resets the bit in force is 1, because an odd number of beat 0s have entered the output, so a design that keeps the bit across reset fails there.
+
+The new checks were seen to fail on two copies of rtl/rx_bits_out.sv outside the project. In one the bit is stuck at 0 (``sequence_q <= !sequence_q`` replaced by ``sequence_q <= 1'b0``), and the other toggles it with every beat (``load & (beat == 2'd0)`` replaced by ``load``). Every one of the nine runs fails at frame 1 of its first segment, with the same line for both copies, since four toggles a frame bring the bit back to 0 at every beat 0. The workload run reports the following, the second line with the error limit raised::
+
+    cycle 5565: fec_rx frame 1: sequence bit (status bit 2) 0, expected 1
+    cycle 5565: fec_rx beat 4: expected 000000000000000000000000000000000000000000000000000000000001724a42706d84 got 000000000000000000000000000000000000000000000000000000000001724a42706d80
+
+Two more copies were run. One whose bit is not reset fails the reset run (``cycle 5484: fec_rx frame 0: sequence bit (status bit 2) 1, expected 0``) and the sequence run, and passes the other seven. One that toggles the bit in every cycle in which beat 0 is due, loaded or not, passes the workload run and fails the other eight.
+
+On the release 1.3 RTL the sign-off run of the lock, design and bench checks passes all nine runs, with 4.000 symbols a cycle and a transmit latency of 36 cycles in the workload run. The workload run still takes 9,625 cycles, the sequence run 6,182, and the runs 6,182 to 11,640. The runs reach 100% of the lines (646 of 646) and 99.6% of the branches (239 of 240), with the same branch not reached as before. The mutants were drawn by default and with ``--seed`` 1 to 4:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      19 of 20
+1       30 of 30      18 of 20
+2       27 of 30      19 of 20
+3       28 of 30      19 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+The draws place ten mutants in rx_bits_out, and all are caught. One lies on the new logic, ``sequence_q`` stuck at 0 (default draw, line 58). No draw places one on the line that writes status bit 2, so that line was checked by hand in a further copy that writes the sequence bit into bit 2 of every beat. It fails every run at an early beat 1, 2 or 3 on ``fec_rx``.
+
+Every survivor is one of release 1.2 in the same draw, as listed in section Coverage and mutants, but for one in draw 3, where the new RTL moved the draw: the slot gate of ``tx_frame_in`` entry 3, beat 2, with ``start`` stuck at 1 (line 128). It loads the slot while beat 2 of the open frame in entry 3 is due, like the slot gate mutant of the default draw, and the real beat 2 is written over it before the entry is read. It was not run by hand.
 
 Running
 -------
@@ -276,4 +340,4 @@ The simulator builds and runs the testbench from the project root, one run per `
         rtl/*.sv tb/models/*.sv tb/smd_slice_tb.sv
     build/tb/obj/smd_slice_tb +test=config +period_ns=0.709
 
-The clock gate cell needs a behavioural model in a local run. Verilator stops at the first ``$error``, so ``+verilator+error+limit+20`` shows more mismatches. The design description lists the runs with ``+test=workload``, ``+test=backpressure +seed=1``, ``+test=backpressure +seed=2``, ``+test=stalls``, ``+test=config``, ``+test=drains``, ``+test=errors`` and ``+test=reset``.
+The clock gate cell needs a behavioural model in a local run. Verilator stops at the first ``$error``, so ``+verilator+error+limit+20`` shows more mismatches. The design description lists the runs with ``+test=workload``, ``+test=backpressure +seed=1``, ``+test=backpressure +seed=2``, ``+test=stalls``, ``+test=config``, ``+test=drains``, ``+test=errors``, ``+test=reset`` and ``+test=sequence``.

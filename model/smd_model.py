@@ -23,6 +23,7 @@ TARGET_SHIFT = 4
 
 STATUS_OVER_CAP = 1
 STATUS_INDEX_ERROR = 2
+STATUS_SEQUENCE = 4
 
 LLR_MAX = 31
 LLR_MIN = -31
@@ -337,6 +338,27 @@ def inverse_frame(state, label_beats):
     return data_frame(index, fields, kind=status)
 
 
+class ReceiveSequence:
+    """Sequence bit (status bit 2) of the frames that fec_rx carries.  inverse_frame leaves the
+    bit clear, since it depends on the order of the frames and not on their labels."""
+
+    def __init__(self):
+        self.bit = 0
+
+    def reset(self):
+        self.bit = 0
+
+    def take(self):
+        """The next frame's sequence bit."""
+        bit = self.bit
+        self.bit ^= 1
+        return bit
+
+
+def with_sequence(frame, bit):
+    return (frame & ~STATUS_SEQUENCE) | (bit << 2)
+
+
 # demapping
 
 def sample_byte(beat, symbol, dimension):
@@ -506,6 +528,16 @@ def selftest():
     index, status = inverse_index(state, [3] * 16)
     assert status == STATUS_OVER_CAP and index == count_fields(0, 14)[2] + count_fields(1, 11)[2] \
         + count_fields(2, 8)[2] + count_fields(3, 5)[2]
+
+    # sequence bits from reset: 0, 1, 0, then 0 again after a reset, flagged frames included
+    sequence = ReceiveSequence()
+    over = inverse_frame(state, labels_to_beats(labels_for_rings([3] * 16, rng)))
+    frames = [over, frame, over]
+    stamped = [with_sequence(f, sequence.take()) for f in frames]
+    assert [field(f, 0, 6) for f in stamped] == [STATUS_OVER_CAP, STATUS_SEQUENCE, STATUS_OVER_CAP]
+    assert [f & ~STATUS_SEQUENCE for f in stamped] == frames
+    sequence.reset()
+    assert with_sequence(frame, sequence.take()) == frame and sequence.take() == 1
 
     for y in range(-128, 128):
         nearest, second = level_pair(y)

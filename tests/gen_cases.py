@@ -35,6 +35,10 @@ all counted from the last reset, and 8 resets since the start.
 Sinks: 0 dsp_symbol, 1 fec_rx, 2 fec_llr.  Ready modes: 0 low, 1 high, 2 random
 at the given percent.
 
+Every expected fec_rx frame carries its sequence bit in status bit 2, 0 for the
+first frame of each segment (from the start of the run or from a reset) and
+toggled for every later one.
+
 An expected beat with an alternative may take either value.  Within a window
 the stream switches once, whole frames at a time, from the first value to the
 alternative (configuration writes that race label or sample traffic).
@@ -90,6 +94,8 @@ class Run:
         self.phases, self.resets = [], []
         self.window = 0
         self.tx_asm, self.label_asm = m.FrameAssembler(), m.FrameAssembler()
+        self.rx_sequence = m.ReceiveSequence()
+        self.label_wait = False
         self.start = {key: 0 for key in ("tx", "label", "sample", "symbol", "rx", "llr")}
         self.resets.append(self.reset_record(None, 0, 4))
 
@@ -168,6 +174,13 @@ class Run:
         if state is None:
             assert not self.pending["label"], "label traffic before a packet settled"
             state = self.state
+        # The sender runs on into the next segment's beats while it waits for a reset, and the
+        # frames it sends early carry the old segment's sequence bits.  These match the next
+        # segment's only after an even number of frames, so after an odd number the label beats
+        # wait for the reset that starts their segment.
+        if self.count("label") == 0 and self.label_wait:
+            assert gate is None, "label gate at the start of a segment"
+            gate = ("resets", len(self.resets) - 1)
         delays = delays or [0] * len(beats)
         for i, (bits, first) in enumerate(beats):
             flags = int(first)
@@ -179,8 +192,9 @@ class Run:
             frame = self.label_asm.push(bits, first)
             if frame is None:
                 continue
-            received = m.frame_to_beats(m.inverse_frame(state, frame))
-            other = m.frame_to_beats(m.inverse_frame(alt, frame)) if alt else None
+            sequence = self.rx_sequence.take()
+            received = m.frame_to_beats(m.with_sequence(m.inverse_frame(state, frame), sequence))
+            other = m.frame_to_beats(m.with_sequence(m.inverse_frame(alt, frame), sequence)) if alt else None
             for k in range(4):
                 if alt:
                     self.altrx.append((len(self.rx), self.window, ((k == 0) << 48) | other[k]))
@@ -244,9 +258,11 @@ class Run:
         """Reset at the current point: later beats form the next segment."""
         assert not any(self.pending.values())
         self.resets.append(self.reset_record(gate, delay, low))
+        self.label_wait = self.count("rx") // 4 % 2 == 1
         self.start = {key: len(getattr(self, key)) for key in self.start}
         self.tx_asm.reset()
         self.label_asm.reset()
+        self.rx_sequence.reset()
         self.state.reset()
 
     def new_window(self):
@@ -1029,7 +1045,7 @@ def reset_run():
     # a one-cycle reset at every cycle of the first 60 after the inputs start together
     for cycles in range(4, 64):
         traffic(3)
-        labels(3)
+        labels(4)
         samples(12)
         run.reset(gate=("cycle", cycles), low=1)
     traffic(4)
@@ -1038,12 +1054,89 @@ def reset_run():
     return run
 
 
+def sequence_run():
+    run = Run("sequence", 606)
+    rng = run.rng
+    marker = prologue(run, priors=(0, 20, 60, 150), shift=1)
+
+    def labels(frames, gate=None):
+        for _ in range(frames):
+            run.label_frame(run.valid_labels(), gate=gate)
+            gate = None
+
+    def flagged(rings_list):
+        for rings in rings_list:
+            run.label_frame(m.labels_for_rings(rings, rng))
+
+    over_cap = [[3] * 16, [3, 3, 3, 3, 3] + [0] * 11, [0] * 11 + [3, 3, 3, 3, 3]]
+    index_error = [[3, 3, 3, 3, 2] + [0] * 11, m.rings_for_index(1 << m.INDEX_BITS),
+                   m.rings_for_index(m.count_fields(0, 14)[3] - 1)]
+
+    # fec_rx held low until six frames wait, then low across beat 0 of several frames for
+    # 1 to 31 cycles, and across beat 3 for an odd and an even number of cycles
+    run.ready("rx", LOW)
+    run.ready("rx", HIGH, ("label", 4 * 6), delay=10)
+    for frame, beat, hold in [(1, 0, 0), (2, 0, 1), (3, 0, 4), (5, 0, 11), (6, 3, 2), (7, 0, 30),
+                              (8, 3, 5), (9, 0, 2), (10, 3, 1)]:
+        run.ready("rx", LOW, ("rx", 4 * frame + beat))
+        run.ready("rx", HIGH, ("rx", 4 * frame + beat), delay=hold)
+    labels(12, marker)
+
+    # flagged frames between valid ones, single and in runs of two and three
+    flagged(over_cap[:1])
+    labels(1)
+    flagged(index_error[:1])
+    labels(2)
+    flagged(over_cap[1:] + index_error[1:2])
+    labels(1)
+    flagged(index_error[2:] + over_cap[:1] + index_error[:1])
+    labels(3)
+    frames = 12 + 1 + 1 + 1 + 2 + 3 + 1 + 3 + 3
+    assert frames % 2 == 1
+
+    # a reset between two frames with fec_rx idle, after an odd number of frames
+    run.reset(gate=("rx", 4 * frames), delay=10)
+    run.ready("rx", HIGH, ("resets", len(run.resets) - 1))
+    labels(5)
+
+    # a reset between two frames with beat 0 of the next one waiting, after four frames
+    # have left and the fifth has moved to the output
+    run.ready("rx", LOW, ("rx", 4 * 4))
+    run.reset(gate=("rx", 4 * 4), delay=4)
+    run.ready("rx", HIGH, ("resets", len(run.resets) - 1))
+    labels(5)
+
+    # a reset inside a frame: beats 0 and 1 of frame 2 have left, beat 2 waits
+    run.ready("rx", LOW, ("rx", 4 * 2 + 2))
+    run.reset(gate=("rx", 4 * 2 + 2), delay=3)
+    run.ready("rx", HIGH, ("resets", len(run.resets) - 1))
+    labels(4)
+
+    # a reset inside a frame with fec_rx ready: beats 0 to 2 of frame 3 leave, beat 3 is lost
+    run.reset(gate=("rx", 4 * 3 + 1))
+    labels(2)
+    flagged(over_cap[:1])
+    labels(3)
+
+    # random ready on fec_rx with flagged and random frames mixed in
+    run.reset(gate=("rx", 4 * 6), delay=20)
+    run.ready("rx", RANDOM, ("resets", len(run.resets) - 1), percent=40)
+    for i in range(40):
+        if i % 7 == 3:
+            flagged([rng.choice(over_cap + index_error)])
+        elif i % 7 == 5:
+            run.label_frame([rng.randrange(4096) for _ in range(16)])
+        else:
+            labels(1)
+    return run
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     for name in os.listdir(OUT):
         if name.endswith(".hex"):
             os.remove(os.path.join(OUT, name))
-    runs = [workload(), backpressure("backpressure", 11), stalls(), config(), drains(), errors(), reset_run()]
+    runs = [workload(), backpressure("backpressure", 11), stalls(), config(), drains(), errors(), reset_run(), sequence_run()]
     for run in runs:
         run.write()
 
