@@ -234,7 +234,7 @@ $(FLOW_DIR)/metal_eco.png: $(FLOW_DIR)/metal_eco/changed_nets.txt flow/eco_pictu
 pictures: place route $(FLOW_DIR)/metal_eco.png
 	convert $(FLOW_DIR)/placed.png -resize 600x -colors 32 runs/placed.png
 	convert $(FLOW_DIR)/routed.png -resize 600x -colors 48 runs/routed.png
-	convert $(FLOW_DIR)/metal_eco.png -resize 600x -colors 48 runs/metal_eco.png
+	convert $(FLOW_DIR)/metal_eco.png -resize 600x -colors 16 runs/metal_eco.png
 
 # hand-off views of the final layout, and the views read back as the top will
 VIEWS_LAYOUT ?= $(FLOW_DIR)/metal_eco
