@@ -78,9 +78,9 @@ Scan chains
 - a flip-flop has no scan twin or is on no chain,
 - the SE pin of a clock gate or of a scan flip-flop is not driven from ``scan_enable`` through buffers and an even number of inverters.
 
-No functional flip-flop is kept out of the chains. The spare cell clusters (specification, section Spare cells) each hold one flip-flop and one clock gate that are not clocked and not on a chain. The check takes a flip-flop or clock gate as a spare only if its name is a top-level ``spare_NN_*``, every input is on a tie cell and no output drives a load, and counts them apart. Any other flip-flop is checked as above. The SRAMs are macros and are not traced. The check writes each chain's length and inversion (flip-flops and inverters along it, taken modulo 2) beside the netlist, as plusargs of the shift simulation.
+No functional flip-flop is kept out of the chains. The spare cell clusters (specification, section Spare cells) each hold one flip-flop and one clock gate that are not clocked and not on a chain. The check takes a flip-flop or clock gate as a spare only if its name is a top-level ``spare_NN_*``, every input is on a tie cell and no output drives a load, and counts them apart. Any other flip-flop is checked as above, so a spare put to use by a metal-only change must be on a chain with its SE on ``scan_enable`` (release 1.3's sequence register is). The SRAMs are macros and are not traced. The check writes each chain's length and inversion (flip-flops and inverters along it, taken modulo 2) beside the netlist, as plusargs of the shift simulation.
 
-It was seen to fail on edited copies of the netlist: one flip-flop's SI moved to skip the flip-flop before it (a fork, then 783 flip-flops on no chain), and a clock gate's SE tied to ``rst_n`` with one scan flip-flop turned into DFFHQNx1. With the spare clusters in, it failed on copies in which a spare flip-flop's output drove logic, a spare flip-flop's clock was on ``clk``, a functional flip-flop was renamed ``spare_99_sdfh``, and a spare clock gate's SE was on ``scan_enable``.
+It was seen to fail on edited copies of the netlist: one flip-flop's SI moved to skip the flip-flop before it (a fork, then 783 flip-flops on no chain), and a clock gate's SE tied to ``rst_n`` with one scan flip-flop turned into DFFHQNx1. With the spare clusters in, it failed on copies in which a spare flip-flop's output drove logic, a spare flip-flop's clock was on ``clk``, a functional flip-flop was renamed ``spare_99_sdfh``, and a spare clock gate's SE was on ``scan_enable``. Up to release 1.2 it failed every spare with a connected pin, which release 1.3's used flip-flop broke. Since then a spare that is not wholly tied off is checked as a flip-flop or clock gate like any other: on release 1.3's netlist the first two copies fail (on no chain, SE on the tie), the renamed flip-flop passes as the chain member it is, and so does the clock gate, whose SE is on ``scan_enable`` and whose output drives nothing. Copies in which the used spare flip-flop's SE or SI was left on its tie fail (SE off ``scan_enable``; 356 flip-flops on no chain).
 
 Scan shift
 ----------
@@ -146,6 +146,18 @@ The functional ECO stage (smd_slice specification, section Functional ECO stage)
 - Start cells. After each legalization the stage compares every start cell's place and master with the start, and stops if any differs. An earlier version of the stage, which held the start cells by dont_touch but did not lock them, stopped on four start cells that timing repair had shifted by one to three sites.
 
 flow/eco_patch.py stops if a register of the new netlist is not in the start, if a net that begins a cone (register, port or SRAM output) matches no start net, or if Z3 gives any answer but sat or unsat. Every cut is proved before it is made, and the patched netlist is proved equal to the new RTL by sign-off's ``equiv`` and ``rtl`` checks and by the equivalence job.
+
+Metal-only ECO stage
+--------------------
+
+The metal-only ECO stage (smd_slice specification, section Metal-only ECO stage) stops rather than make a change that is not metal-only. Its layout is also held to the flow gate's bars (``make flow-gate``, ``--stage metal_eco``), in CI too.
+
+- Base sources. ``make base-source`` stops unless every file of the patched copy of rtl/ has the sha256 that eco/base/release_1_2.sha256 gives it, and the copy holds exactly those files.
+- Start. The stage compares the sha256 of the base's final DEF with eco/start.sha256 before it reads the database. It was seen to stop on a copy of that file with another hash.
+- Spares. Each group of the change takes the nearest cluster that holds every function it needs free within 25 um of its logic, and the stage stops otherwise, naming each function and its nearest free spare's distance. With the reach set to 5 um in a copy of the script it stopped so ("nearest free spare sdfh at 5.7 um, beyond 5 um"). The readback's rebuild of the OA331 stops in the same way, and each of its two structures must be found exactly once from its port.
+- Cells. After the route the stage compares every cell's name, place, master and status with the start, fill included, and stops on any difference or on a changed count.
+
+``make net-changes`` (flow/net_changes.py) compares the start's and the final DEF net by net and counts the nets added and those rerouted, signal and clock, with and without a changed pin. It stops on a DEF without a NETS section or with an entry it cannot read. It reports, and decides nothing.
 
 Views readback
 --------------

@@ -152,12 +152,12 @@ Four changes of the closure work altered the floorplan or the layout's structure
      - A gate inserted from a spare 12 um away adds about 20 ps of wire there and back, more than the recursion's 15 ps; only about 40% of an engine channel lies within the 8 um that the margin allows.
      - medium
      - The specification states the reach and that the margin covers resizing and swaps, and an inserted gate only near a cluster. No cluster was added at the recursion logic.
-     - Not covered: no ECO has used a spare on the recursion. The ECO of release 1.1 (run 09) left the recursion alone and used no spare. Its 35 gates of a spare's function (inverters, NAND2, NOR2, OA21) found free sites 0.05 to 23.9 um from their logic, and the nearest unused spare of the same function stood 1.6 to 34.2 um away (median 16.6 um), never nearer. The 218 others have no spare of their function. Of the twelve patch cells placed farthest from their logic, 16 to 28 um, ten saw 6 to 12 ps of wire delay at SS into the input of the worst path through them, after repair had buffered their nets, in line with the estimate above.
+     - Partly covered by run 13: release 1.3's metal-only ECO put 12 spares to use, on clusters 5.7 to 11.1 um from their logic, and none on the recursion, whose slack is unchanged. The spares' reach off the recursion is shown; a gate inserted on the recursion from a spare is still untried. The ECO of release 1.1 (run 09) left the recursion alone and used no spare. Its 35 gates of a spare's function (inverters, NAND2, NOR2, OA21) found free sites 0.05 to 23.9 um from their logic, and the nearest unused spare of the same function stood 1.6 to 34.2 um away (median 16.6 um), never nearer. The 218 others have no spare of their function. Of the twelve patch cells placed farthest from their logic, 16 to 28 um, ten saw 6 to 12 ps of wire delay at SS into the input of the worst path through them, after repair had buffered their nets, in line with the estimate above.
    * - C4
      - A fix that uses the spare flip-flop leaves a functional flip-flop off every chain, and a spare clock gate with its test enable tied low holds its registers during shift.
      - medium
      - The specification gives the metal-only procedure: the flip-flop takes one link of a nearby chain, and SE and the gate's test enable move to ``scan_enable``.
-     - Not covered: no ECO has used a spare flip-flop or clock gate. The ECO of release 1.1 (run 09) changed only combinational logic and added no register.
+     - Covered by run 13 for the flip-flop: release 1.3's sequence register is the spare flip-flop of cluster 38, joined by metal alone to chain 12 (787 to 788 flip-flops, the chains 787 to 788) with its SE on a ``scan_enable`` branch, and the scan check and the shift simulation pass. No spare clock gate was used, so its test enable is still untried.
    * - C5
      - The clear-track count could not be recomputed from the plan's figures, and a lower count would put some bits on adjacent tracks.
      - low

@@ -28,7 +28,7 @@ pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
 ============== ====== ====================================================== ==================
 
-SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. The saving comes from the cycles without an access: at the sustained full rate every macro is accessed in about 98% of the cycles, and the gates save about 1 mW. After a cycle without an access the macro's output holds its last word, and no logic reads it then. The models leave ``rd_out`` unknown only after a clock edge without ``ce_in``, which the gate no longer passes, so a late read would not show as unknown in simulation (design review P4).
+SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. The saving comes from the cycles without an access: over the bench workload's sustained traffic every macro is accessed in 93 to 100% of the cycles, and the gates save little. After a cycle without an access the macro's output holds its last word, and no logic reads it then. The project's SRAM models drive the word's inverse from a period and a quarter after the access, unless another access came first, so that a consumer that took the read data late would fail the bench (design review P4).
 
 Planned size
 ------------
@@ -50,7 +50,7 @@ SRAM macros                                         16       16
 placed in all                                       68,888   68,496
 =================================================== ======== ========
 
-The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
+Release 1.3's metal-only ECO (run 13) changed no cell, so these are its counts too. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
 
 Transmit
 --------
@@ -133,7 +133,7 @@ Reset
 Scan and test
 -------------
 
-The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the spare flip-flops are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the unused spare flip-flops are outside the chains. Release 1.3's sequence register, a spare flip-flop, is on chain 12, which holds 788 flip-flops like the longest (section Metal-only ECO stage). Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
 
 The place stage stitches the chains by location after a first global placement, so that placement and repair see a complete netlist. Once the clock tree stands, the clock tree stage stitches them again in the order of the tree. The flip-flops are taken leaf by leaf, depth first, with the nearest leaf or flip-flop next, and the order is cut into 16 equal chains that keep their ports and port buffers. A link between two flip-flops on one leaf buffer shares the whole clock path, so it meets hold at FF without a delay cell. A link between leaves sees the 5% early and late derates on the clock paths below their common buffer, and most such links need one or two delay cells.
 
@@ -194,7 +194,7 @@ The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above,
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.7 mW gives a drop of 1.62% on VDD and 1.90% on VSS (run 11). The block's power with the requirement's SRAM figures is lower (45.8 mW), so sign-off's figure bounds the drop. Release 1.1, with every macro clocked every cycle, drew 96.0 mW on the same grid at a drop of 2.12%, which covers the full rate. These figures rest on the typical-only SRAM views and are estimates.
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.8 mW gives a drop of 1.62% on VDD and 1.90% on VSS (run 13). The block's power with the requirement's SRAM figures is lower (45.9 mW), so sign-off's figure bounds the drop over the whole workload. Over its sustained traffic alone the block draws 115.4 mW with the views' SRAM power, and the drop is 2.44% on VDD and 3.30% on VSS, above the limit; with the requirement's SRAM figures that traffic draws 68.5 mW, for which the drop scaled from the whole run is about 2.2% (run 13, an estimate). The sign-off command adds a stated macro power to the views' own, so that case cannot be run as such. Release 1.1's 96.0 mW at a drop of 2.12% did not cover the sustained rate, since its logic activity was that of the whole run. These figures rest on the typical-only SRAM views and are estimates.
 
 Spare cells
 -----------
@@ -223,6 +223,8 @@ The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives abou
 
 After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a gate inserted on a path from a spare 12 um away adds about 20 ps of wire there and back, before its own delay. The recursion's 15 ps of slack therefore covers resizing and swaps on its own cells, and a gate inserted on it only from a cluster within about 8 um. The clusters in the engine channels stand about 25 um apart, so that reach covers some 40% of a channel. No cluster is placed at the recursion logic itself.
 
+Release 1.3's metal-only change uses 12 spares on three clusters (section Metal-only ECO stage), and 646 are left.
+
 The place stage prints the counts in its log and writes each cluster's place and the totals (``spare_clusters``, ``spare_cells``, ``spare_area_um2`` and the reach) to ``reports/place_spares.txt``, so that size figures give the spare cells apart from the logic, taps, hold and repair buffers and SRAMs.
 
 Vt
@@ -230,12 +232,42 @@ Vt
 
 LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the cells.
 
+Metal-only ECO stage
+--------------------
+
+Release 1.3 adds the sequence bit on ``fec_rx`` (interface document, section Inverse mapping) to release 1.2's layout as a metal-only change: every cell keeps its master and place, fill included, and only signal wires and vias change. rtl/ holds release 1.3. ``make`` builds release 1.2's layout first, from a copy of rtl/ in ``build/flow/base`` to which eco/base/release_1_2.patch takes the change out again. Each file of the copy must have the sha256 that release 1.2's commit (``0599e15``) gives it, as eco/base/release_1_2.sha256 holds them (``make base-hashes`` writes that file from the commit), and the stage stops unless the base's final DEF has the hash in eco/start.sha256. The metal-only ECO stage (``make metal-eco``, flow/metal_eco.tcl) then works on that database and writes ``build/flow/metal_eco``.
+
+The change is mapped by hand onto the spare cells, since it is small and a metal-only change can use only what the clusters hold. The nets it joins are found by the registers' names: the output unit's beat counter, the status register ``bits_q[2]``, its clock gate's enable (``load``) and the unit's reset copy (``reset[16]``). Every register keeps its polarity, so QN is its value's complement.
+
+============================= ================= =================================================
+net                           spare             function
+============================= ================= =================================================
+beat not zero                 NAND2             NAND of the two beat bits' complements
+beat zero                     INV               its complement
+take, low active              NAND2             ``load`` and beat zero
+toggled                       XOR2              sequence complement XOR take complement
+sequence next                 OA21              toggled AND the reset copy's complement (A2 on
+                                                the tie-low)
+sequence register             SDFH              QN is the sequence bit's complement
+status select                 NOR2              beat not zero NOR sequence complement
+status bit 2 next             AO22              (beat not zero AND old D) OR (select AND beat zero)
+scan input delay              BUF               ahead of the new flip-flop's SI
+============================= ================= =================================================
+
+The sequence register and its logic take the nearest cluster that holds all their functions free within 25 um of the beat and reset registers, and the AO22 the nearest free one within 25 um of ``bits_q[2]``. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used: the sign-off command counts a tie cell with an open output as no cell, so it would count one added. The flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone. It joins a chain by the procedure of section Spare cells, at the link nearest to it in a chain that stays within two flip-flops of the shortest. The spare buffer delays its scan input, since its leaf may be earlier than that of the flip-flop before it in the chain.
+
+The same stage makes the two changes that bring the timing models of ``dsp_symbol_ready`` and ``fec_rx_ready`` within the views readback's bounds (flow/metal_eco_readback.tcl). The model writer times a signal and its complement on one gate as switching together, and OpenSTA does not. The OA331 behind ``dsp_symbol_ready`` takes a signal on two inputs and its complement on two others, which makes the model's hold time 7.6 ps pessimistic at SS. Its function, the XNOR of two signals ANDed with a third, is rebuilt as NOR2(XOR2, INV) on the nearest cluster with those spares free, and the OA331 is left without a load. The model writer also does not follow a full adder's arc from CON to SN, which made the setup time of ``fec_rx_ready`` 1.7 ps optimistic. Two pairs of like pins are swapped (an OR4 and an XOR2), so that the adder's sum takes the OR4's fastest input and the path through its carry, which both tools time, is the longer.
+
+Only the nets whose pins changed lose their wires and are routed again, incrementally. The route stage's layer rule for the codeword bus stays in the database, and with it the router routed 25 untouched codeword nets again even with no change at all, so the stage drops that rule first. The stage stops if any cell was added, moved or changed master. It writes the change, the spares used, the clock leaf's sinks and slew before and after, the chain that took the flip-flop and the slack at every pin it touched to ``reports/metal_eco_change.txt``. ``make net-changes`` compares the start's and the final DEF net by net (flow/net_changes.py), and ``make pictures`` draws the changed nets.
+
+The sign-off configuration compares the final netlist with release 1.3's RTL as synthesized (``make release-synth``) and with the RTL. Its ``[frozen]`` table holds the start's cells and fill in place (``base_layers``), the pins, their order and the outline, and the supply layers V7 to M9; M1 to M7 and their vias are free.
+
 Functional ECO stage
 --------------------
 
-A late change to a released layout is made as a functional ECO that keeps the layout's placement, clock tree and pins. The RTL, bench, model and case generator of the release stay as they are, so that ``make`` rebuilds the released layout as the ECO's start, and the change is held as patches in eco/, which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy's design.json names the copied files, and its bench reads the cases that the copy's generator writes. The ECO signs off with a configuration of its own that has the same limits and a ``[frozen]`` table against the start's DEF. eco/ holds no patch in release 1.2.
+A functional ECO adds cells where no spare serves. It keeps the layout's placement, clock tree and pins. The RTL, bench, model and case generator of the release stay as they are, so that ``make`` rebuilds the released layout as the ECO's start, and the change is held as patches in eco/, which ``make eco-source`` applies to a copy in ``build/eco/src``. The copy's design.json names the copied files, and its bench reads the cases that the copy's generator writes. The ECO signs off with a configuration of its own that has the same limits and a ``[frozen]`` table against the start's DEF. eco/ holds no such patch in release 1.3.
 
-The stage last ran for release 1.1, on the routed layout of release 1.0 (run 09), where it saturated the LLRs at -31 to +31. Release 1.2 folds that change into rtl/, tb/, model/ and tests/ and builds a new layout, whose final DEF's hash is in eco/start.sha256 as the start of the next ECO.
+The stage last ran for release 1.1, on the routed layout of release 1.0 (run 09), where it saturated the LLRs at -31 to +31. Release 1.2 folds that change into rtl/, tb/, model/ and tests/ and builds a new layout, whose final DEF's hash is in eco/start.sha256, the start of release 1.3's metal-only ECO.
 
 The ECO stage (``make functional-eco``, flow/functional_eco.tcl) works on the start's final database and stops unless the sha256 of its DEF equals the one recorded in eco/start.sha256. The patch comes from the new RTL, synthesized as the release was (``make eco-synth``). flow/eco_patch.py simulates the start's netlist and the new one on the same random values at every register, port and SRAM output, with ``scan_enable`` held low, and finds the registers whose next state differs (for release 1.1, bit 0 of each of the 48 LLRs). It then walks the new netlist's fan-in of those registers back from their D pins and cuts it at every net that Z3 proves equal to a start net, or to its complement through one inverter, so that the patch holds only gates that the start lacks. A cut may join any start net proved equal to it, and the stage picks the one with a pin nearest to the new cell, at 3 um for each load the net already drives. The D pins of the changed registers move to the patch, and the gates that drove only their old inputs are swept.
 
