@@ -202,7 +202,7 @@ Release 1.2 changed the clocking and the codeword drivers for power: a clock gat
      - At the specification's full rate every SRAM is accessed in about 98% of cycles, so the gates save about 1 mW there. The 34 mW saving comes from the bench workload's cycles without an access (56%), mostly its table loads.
      - medium
      - The specification, the integration notes and the README give the saving with its cause, the SRAMs' power at full rate and the block's power with the SRAMs at the requirements' figures.
-     - Stated in run 10 and the integration notes, section Power. No power run with activity from the sustained part of the workload alone.
+     - Stated in run 10 and the integration notes, section Power. Run 13 measured the sustained part of the workload alone (signoff/smd_slice_sustained.toml): 115.4 mW, SRAMs 62.1 mW, each macro accessed in 93 to 100% of its cycles, and a static drop of 3.30% on VSS, above the 3% limit, where the whole workload gives 1.90%. Release 1.2's estimate of about 90 mW was low. Open: the drop at the sustained rate with the views' SRAM power.
    * - P4
      - The gated macro sees no clock edge without ``ce_in``, so its model's branch that leaves ``rd_out`` unknown after an idle cycle is never reached, and a consumer that read ``rd_out`` a cycle late would pass the bench.
      - low
@@ -213,3 +213,31 @@ Release 1.2 changed the clocking and the codeword drivers for power: a clock gat
      - low
      - The specification gives the slew of the new cells from the extracted layout.
      - Sign-off electrical check of run 11. Passed.
+
+Release 1.3 added the sequence bit on ``fec_rx`` as a metal-only ECO on release 1.2's layout (smd_slice specification, section Metal-only ECO stage). A reviewer who had no part in it got the interface, the specification, the RTL, the ECO scripts and the release build's netlist and reports, and worked the cases through: the bit across a one-cycle reset, a reset in mid-frame, a reset with beat 0 waiting on ``fec_rx_ready`` and back-to-back resets, flagged frames, the gate-level mapping against the RTL, the rebuilt OA331 over all eight input combinations, the scan link (SE from ``scan_enable``, SI through the spare buffer, chain 12 of 788 and no longer inverting) and the clock leaf (ungated). None showed a fault. The reviewer also ran the four-state reset check and all nine bench runs on the ECO's netlist without delays, which passed, and two broken copies of that netlist, which failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The ECO stage takes a chain link on any chain that stays within two flip-flops of the shortest once it is one longer, with a 5 um penalty on chains longer than the shortest. If the nearest link on a 787-flop chain were more than 5 um farther than one on a 788-flop chain, a 789-flop chain would follow, which the scan check, whose bar is balance within one, fails. The specification's Spare cells procedure allows two, its Scan section one.
+     - low
+     - None in release 1.3: the link taken is on chain 12, of 787 flip-flops, 0.6 um from the new flip-flop, and the chains are 787 to 788. A later change should take the shortest chains only. The stage's script is release 1.3's and was not changed after the release run.
+     - The scan check of run 13 (16 chains of 787 to 788). It would fail a layout with chains two apart, in CI and in ``make signoff``. Not covered: no run places the flip-flop near 788-flop chains alone.
+   * - S2
+     - The stage measures a cluster's distance from its tie-low cell, and its change report each spare's own distance: cluster 44 is 8.5 um from ``bits_q[2]`` in the log and its AO22 6.7 um in the report.
+     - low
+     - The specification says that a cluster's place is its tie-low cell's. Run 12 quotes both figures with their meaning.
+     - Run 13's stage log and change report.
+   * - S3
+     - The comment in flow/metal_eco_readback.tcl says that the adder's carry takes the XOR2's slower input. In one point of the SS tables of the SLVT XOR2 pin B is not slower on every arc (under 1 ps either way).
+     - low
+     - None: the readback, which judges the result, passes on the routed layout, with every margin between -0.28 and 0.50 ps.
+     - Views readback of run 13. Passed.
+

@@ -118,7 +118,7 @@ Metric widths follow from the level spacing. The second level is at most 88 LSB 
 Inverse mapping
 ^^^^^^^^^^^^^^^
 
-label_in splits each label beat into the four inverse lanes' codebook reads, assembles the 16 symbols of a frame, and dispatches whole frames to the four inverse engines in round robin order. An engine makes 16 reads, one per cycle, and accumulates the index. The weights are known from the rings in advance, so its reads need no feedback, and from the first position whose ring exceeds the remaining weight the weight is held at zero, so that every read stays inside the table (design review L5). rx_bits_out emits frames in order.
+label_in splits each label beat into the four inverse lanes' codebook reads, assembles the 16 symbols of a frame, and dispatches whole frames to the four inverse engines in round robin order. An engine makes 16 reads, one per cycle, and accumulates the index. The weights are known from the rings in advance, so its reads need no feedback, and from the first position whose ring exceeds the remaining weight the weight is held at zero, so that every read stays inside the table (design review L5). rx_bits_out emits frames in order. Its sequence register toggles as each beat 0 moves into the output register and is cleared by the unit's reset copy, and status bit 2 of beat 0 takes its value before the toggle, so the first frame after reset carries 0 (release 1.3).
 
 Configuration
 -------------
@@ -254,7 +254,7 @@ status bit 2 next             AO22              (beat not zero AND old D) OR (se
 scan input delay              BUF               ahead of the new flip-flop's SI
 ============================= ================= =================================================
 
-The sequence register and its logic take the nearest cluster that holds all their functions free within 25 um of the beat and reset registers, and the AO22 the nearest free one within 25 um of ``bits_q[2]``. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used: the sign-off command counts a tie cell with an open output as no cell, so it would count one added. The flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone. It joins a chain by the procedure of section Spare cells, at the link nearest to it in a chain that stays within two flip-flops of the shortest. The spare buffer delays its scan input, since its leaf may be earlier than that of the flip-flop before it in the chain.
+The sequence register and its logic take the nearest cluster that holds all their functions free within 25 um of the mean place of the beat and reset registers, and the AO22 the nearest free one within 25 um of ``bits_q[2]``, each cluster counted at its tie-low cell. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used: the sign-off command counts a tie cell with an open output as no cell, so it would count one added. The flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone. It joins a chain by the procedure of section Spare cells, at the link nearest to it in a chain that stays within two flip-flops of the shortest. The spare buffer delays its scan input, since its leaf may be earlier than that of the flip-flop before it in the chain.
 
 The same stage makes the two changes that bring the timing models of ``dsp_symbol_ready`` and ``fec_rx_ready`` within the views readback's bounds (flow/metal_eco_readback.tcl). The model writer times a signal and its complement on one gate as switching together, and OpenSTA does not. The OA331 behind ``dsp_symbol_ready`` takes a signal on two inputs and its complement on two others, which makes the model's hold time 7.6 ps pessimistic at SS. Its function, the XNOR of two signals ANDed with a third, is rebuilt as NOR2(XOR2, INV) on the nearest cluster with those spares free, and the OA331 is left without a load. The model writer also does not follow a full adder's arc from CON to SN, which made the setup time of ``fec_rx_ready`` 1.7 ps optimistic. Two pairs of like pins are swapped (an OR4 and an XOR2), so that the adder's sum takes the OR4's fastest input and the path through its carry, which both tools time, is the longer.
 

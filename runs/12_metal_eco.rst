@@ -6,7 +6,7 @@ Run 12 is the development of the metal-only ECO stage (flow/metal_eco.tcl) on a 
 Mapping
 -------
 
-The sequence register and its logic went on cluster 38, 5.7 um from the mean place of the beat and reset registers, and the AO22 of status bit 2 on cluster 44, 6.7 um from ``bits_q[2]``. Both clusters hold every function the change needs, so no reach or function was missing. The flip-flop takes ``clknet_leaf_166_clk``, whose buffer stands 1.9 um away and drove one register, and joins chain 12 before ``u_label_in.g_entry[4].g_beat[2].fields_q[0]``, 0.6 um away. That chain grows from 787 to 788 flip-flops, so the chains stay 787 to 788.
+The sequence register and its logic went on cluster 38, whose tie-low cell stands 5.7 um from the mean place of the beat and reset registers, and the AO22 of status bit 2 on cluster 44, whose tie-low cell stands 8.5 um from ``bits_q[2]`` and its AO22 6.7 um. Both clusters hold every function the change needs, so no reach or function was missing. The flip-flop takes ``clknet_leaf_166_clk``, whose buffer stands 1.9 um away and drove one register, and joins chain 12 before ``u_label_in.g_entry[4].g_beat[2].fields_q[0]``, 0.6 um away. That chain grows from 787 to 788 flip-flops, so the chains stay 787 to 788.
 
 Findings
 --------
