@@ -17,7 +17,7 @@ export SDC_FILE := constraints/func.sdc
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place cts route gds eco metal-eco release-synth flow-gate clean FORCE
+.PHONY: synth floorplan place cts route gds eco metal-eco flow-gate clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(FLOW_DIR)/synth/smd_slice.v
@@ -28,39 +28,12 @@ cts: $(FLOW_DIR)/cts/smd_slice.odb
 route: $(FLOW_DIR)/route/smd_slice.odb $(FLOW_DIR)/routed.png
 eco: $(FLOW_DIR)/eco/smd_slice.odb
 metal-eco: $(FLOW_DIR)/metal_eco/smd_slice.odb
-release-synth: $(FLOW_DIR)/release/synth/smd_slice.v
 gds: $(FLOW_DIR)/final/smd_slice.gds
-
-# release 1.2's sources, the start of the metal-only ECO: rtl/ with the
-# sequence bit taken out again by the patch, checked file by file against the
-# hashes of release 1.2 (commit 0599e15)
-BASE_SRC := $(FLOW_DIR)/base
-BASE_PATCH := eco/base/release_1_2.patch
-BASE_HASHES := eco/base/release_1_2.sha256
-BASE_RTL_FILES := $(addprefix $(BASE_SRC)/,$(RTL_FILES))
-
-.PHONY: base-source base-hashes
-base-source: $(BASE_RTL_FILES)
-
-$(BASE_RTL_FILES) &: $(RTL_FILES) $(BASE_PATCH) $(BASE_HASHES)
-	@rm -rf $(BASE_SRC)
-	@mkdir -p $(BASE_SRC)
-	cp --parents $(RTL_FILES) $(BASE_SRC)
-	patch -d $(BASE_SRC) -p1 --no-backup-if-mismatch < $(BASE_PATCH)
-	cd $(BASE_SRC) && sha256sum --check --quiet $(CURDIR)/$(BASE_HASHES)
-	@cd $(BASE_SRC) && test "$$(find rtl -type f | sort)" = "$$(awk '{print $$2}' $(CURDIR)/$(BASE_HASHES) | sort)" \
-	  || { echo "base: the files in $(BASE_SRC)/rtl are not those of $(BASE_HASHES)"; exit 1; }
-	@echo "base: $(words $(BASE_RTL_FILES)) files of rtl/ equal to release 1.2's, as $(BASE_HASHES) holds them"
-
-# the hashes, from release 1.2's commit; the file is generated and committed
-base-hashes:
-	git archive 0599e15 rtl | tar -x --to-command='printf "%s  %s\n" "$$(sha256sum | cut -d" " -f1)" "$$TAR_FILENAME"' \
-	  > $(BASE_HASHES)
 
 # stage inputs
 # A stage runs again only when the content of one of its inputs changes: its
 # stamp holds their hashes and is rewritten only when these differ.
-SYNTH_INPUTS := $(BASE_RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
 FLOORPLAN_INPUTS := $(FLOW_DIR)/synth/smd_slice.v $(SDC_FILE) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl \
   views/smd_slice.lef
 PLACE_INPUTS := $(FLOW_DIR)/floorplan/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/place.tcl flow/scan.tcl flow/codeword.tcl flow/spares.tcl flow/reports.tcl
@@ -70,11 +43,11 @@ ROUTE_INPUTS := $(FLOW_DIR)/cts/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/ro
   flow/final_reports.tcl $(ROUTE_HOOK)
 ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/codeword.tcl flow/margins.tcl flow/clocks.tcl flow/reports.tcl \
   flow/final_reports.tcl $(ROUTE_HOOK)
+METAL_ECO_CHANGE ?= $(sort $(wildcard eco/metal_*.tcl))
 METAL_ECO_INPUTS := $(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef \
   eco/start.sha256 $(SDC_FILE) flow/setup.tcl flow/metal_eco.tcl flow/clocks.tcl flow/codeword.tcl flow/reports.tcl \
-  flow/final_reports.tcl flow/views_recursion.tcl flow/metal_eco_readback.tcl
-RELEASE_SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILE)
-GDS_INPUTS := $(FLOW_DIR)/metal_eco/smd_slice.def flow/gds.py
+  flow/final_reports.tcl flow/views_recursion.tcl $(METAL_ECO_CHANGE)
+GDS_INPUTS := $(FLOW_DIR)/eco/smd_slice.def flow/gds.py
 
 # The stamp also holds the hash of the stage's recipe, as make expands it, so
 # that a changed rule or tool variable runs the stage again.
@@ -99,8 +72,6 @@ $(STAMP_DIR)/eco: $(ECO_INPUTS) FORCE
 	$(stamp)
 $(STAMP_DIR)/metal_eco: $(METAL_ECO_INPUTS) FORCE
 	$(stamp)
-$(STAMP_DIR)/release_synth: $(RELEASE_SYNTH_INPUTS) FORCE
-	$(stamp)
 $(STAMP_DIR)/gds: $(GDS_INPUTS) FORCE
 	$(stamp)
 
@@ -114,21 +85,18 @@ define run
 endef
 
 # stage recipes, used by their rules and hashed into their stamps
-recipe_synth = $(call run,synth,$(SYNTH_RUN) $(FLOW_DIR) $(BASE_RTL_FILES))
+recipe_synth = $(call run,synth,$(SYNTH_RUN) $(FLOW_DIR) $(RTL_FILES))
 recipe_floorplan = $(call run,floorplan,$(PNR_RUN) flow/floorplan.tcl)
 recipe_place = $(call run,place,$(PNR_RUN) flow/place.tcl)
 recipe_cts = $(call run,cts,$(PNR_RUN) flow/cts.tcl)
 recipe_route = $(call run,route,$(ROUTE_RUN) flow/route.tcl)
 recipe_eco = $(call run,eco,$(ROUTE_RUN) flow/eco.tcl)
-# release 1.3: the sequence bit on spare cells of release 1.2's layout, whose
-# DEF must have the hash in eco/start.sha256
+# a change by metal alone on spare cells of the released layout, whose DEF
+# must have the hash in eco/start.sha256; the change is a script in eco/
 recipe_metal_eco = $(call run,metal_eco,ECO_START=$(FLOW_DIR) ECO_START_HASH=eco/start.sha256 \
-  METAL_ECO_DIR=$(FLOW_DIR)/metal_eco $(PNR) -exit flow/metal_eco.tcl)
-# release 1.3's RTL, synthesized as release 1.2's was, for the equivalence
-recipe_release_synth = $(call run,release_synth,REPORTS_DIR=$(FLOW_DIR)/release/reports \
-  $(SYNTH_RUN) $(FLOW_DIR)/release $(RTL_FILES))
+  METAL_ECO_DIR=$(FLOW_DIR)/metal_eco METAL_ECO_CHANGE="$(METAL_ECO_CHANGE)" $(PNR) -exit flow/metal_eco.tcl)
 # the routed layout with the kit's cell layouts; the SRAMs have none
-recipe_gds = $(call run,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/metal_eco/smd_slice.def --platform $(PLATFORM_DIR) \
+recipe_gds = $(call run,gds,$(PYTHON_EXE) flow/gds.py --def $(FLOW_DIR)/eco/smd_slice.def --platform $(PLATFORM_DIR) \
   --out $(FLOW_DIR)/final/smd_slice.gds)
 
 $(FLOW_DIR)/synth/smd_slice.v: $(STAMP_DIR)/synth
@@ -164,17 +132,13 @@ $(FLOW_DIR)/metal_eco/smd_slice.odb: $(STAMP_DIR)/metal_eco
 
 $(FLOW_DIR)/metal_eco/smd_slice.def $(FLOW_DIR)/metal_eco/smd_slice.spef: $(FLOW_DIR)/metal_eco/smd_slice.odb
 
-$(FLOW_DIR)/release/synth/smd_slice.v: $(STAMP_DIR)/release_synth
-	@mkdir -p $(FLOW_DIR)/release/reports
-	$(recipe_release_synth)
-
 $(FLOW_DIR)/final/smd_slice.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(@D)
 	$(recipe_gds)
 
 # the routed layout against the flow's own bars and signoff/pending
-flow-gate: $(FLOW_DIR)/metal_eco/smd_slice.odb
-	python3 flow/gate.py --stage metal_eco --results $(FLOW_DIR) --pending signoff/pending
+flow-gate: $(FLOW_DIR)/eco/smd_slice.odb
+	python3 flow/gate.py --stage eco --results $(FLOW_DIR) --pending signoff/pending
 
 clean:
 	rm -rf $(FLOW_DIR)
@@ -188,9 +152,9 @@ SIGNOFF_CONFIG := signoff/smd_slice.toml
 SIGNOFF_VARS = -D flow=$(FLOW_DIR)
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function place ci-early check-floorplan metal-eco check-scan gds flow-gate equivalence
+CI_STEPS := ci-function ci-power-window place ci-early check-floorplan check-scan gds flow-gate equivalence
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-power-window check-power-window
 
 ci:
 	@sh checks/run_steps.sh $(CI_STEPS)
@@ -198,21 +162,31 @@ ci:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
+ci-power-window:
+	@$(MAKE) --no-print-directory check-power-window POWER_WINDOW_LOG=$(CI_DIR)/function/bench/run.test=workload.log
+
+# the sign-off power window against the sustained traffic of the workload run
+POWER_WINDOW_LOG ?= build/signoff/smd_slice/bench/run.test=workload.log
+
+check-power-window:
+	$(call check_log,power_window,python3 checks/power_window.py --log '$(POWER_WINDOW_LOG)' --config $(SIGNOFF_CONFIG) \
+	  --sdc constraints/func.sdc)
+
 ci-early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
 
 # the whole sign-off at the release bar, at which nothing may stay open: the
 # layout to GDS, the views, the sign-off command and the own checks
 .PHONY: signoff record check-release
-signoff: gds views release-synth
+signoff: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice
 	@$(MAKE) --no-print-directory check-release
 
 check-release:
-	@$(MAKE) -k --no-print-directory check-all check-views
+	@$(MAKE) -k --no-print-directory check-all check-views check-power-window
 
 # renews runs/signoff.csv from a whole run; commit the file afterwards
-record: gds views release-synth
+record: gds views
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --record --out build/signoff/record
 
 # the nets that the metal-only ECO changed, against its start, and a picture
@@ -231,13 +205,12 @@ $(FLOW_DIR)/metal_eco.png: $(FLOW_DIR)/metal_eco/changed_nets.txt flow/eco_pictu
 
 # the small pictures committed under runs/, reduced from the flow's own
 .PHONY: pictures
-pictures: place route $(FLOW_DIR)/metal_eco.png
+pictures: place route
 	convert $(FLOW_DIR)/placed.png -resize 600x -colors 32 runs/placed.png
 	convert $(FLOW_DIR)/routed.png -resize 600x -colors 48 runs/routed.png
-	convert $(FLOW_DIR)/metal_eco.png -resize 600x -colors 16 runs/metal_eco.png
 
 # hand-off views of the final layout, and the views read back as the top will
-VIEWS_LAYOUT ?= $(FLOW_DIR)/metal_eco
+VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
 VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _pg.v \
@@ -322,6 +295,47 @@ $(POWER_DIR)/groups.txt: $(POWER_DEF) $(POWER_SIGNOFF)/instances.tsv $(POWER_ACT
 	python3 flow/power_groups.py --def $(POWER_DEF) --power $(POWER_SIGNOFF)/instances.tsv --activity $(POWER_ACTIVITY) \
 	  $(addprefix --lef ,$(POWER_LEFS)) --leakage SS=$(POWER_DIR)/leakage_SS.tsv --leakage FF=$(POWER_DIR)/leakage_FF.tsv \
 	  --stated-sram --out $@ --figures $(POWER_DIR)/groups_figures.txt
+
+# Static drop by region and layer on the final layout, with a sign-off run's
+# instance power: each case solves the grid again with the named layers
+# nearly ideal, so that the drop they carry shows as the difference. The maps
+# are drawn from the case as built.
+IR_SIGNOFF ?= build/signoff/smd_slice
+IR_DIR ?= build/ir
+IR_DEF ?= $(VIEWS_LAYOUT)/smd_slice.def
+IR_CASES := built rails stack m5 upper mesh
+IR_LAYERS_built :=
+IR_LAYERS_rails := M1 V1 M2
+IR_LAYERS_stack := V2 V3 V4
+IR_LAYERS_m5 := M5
+IR_LAYERS_upper := V5 M6 V6 M7 V7
+IR_LAYERS_mesh := M8 V8 M9
+IR_LABEL_built := as built
+IR_LABEL_rails := M1, V1, M2
+IR_LABEL_stack := V2 to V4
+IR_LABEL_m5 := M5
+IR_LABEL_upper := V5 to V7, M6, M7
+IR_LABEL_mesh := M8, V8, M9
+
+.PHONY: ir-report grid-tracks
+
+$(IR_DIR)/%/VSS.voltage.csv: $(IR_DEF) $(IR_SIGNOFF)/power/instances.tsv flow/ir_map.tcl
+	@mkdir -p $(@D)
+	IR_IDEAL="$(IR_LAYERS_$*)" IR_SOURCE=FULL IR_NETS="VDD VSS" IR_DEF=$(IR_DEF) IR_POWER=$(IR_SIGNOFF)/power/instances.tsv \
+	  IR_OUT=$(@D) $(OPENROAD) -no_init -no_splash -exit flow/ir_map.tcl > $(@D)/ir_map.log 2>&1 \
+	  || { tail -5 $(@D)/ir_map.log; exit 1; }
+
+ir-report: $(foreach case,$(IR_CASES),$(IR_DIR)/$(case)/VSS.voltage.csv) flow/ir_report.py
+	python3 flow/ir_report.py --def $(IR_DEF) $(addprefix --lef $(PLATFORM_DIR)/lef/,fakeram_256x128.lef fakeram7_256x32.lef) \
+	  $(foreach case,$(IR_CASES),--case "$(IR_LABEL_$(case))=$(IR_DIR)/$(case)") --out $(IR_DIR)/report.txt --map $(IR_DIR)/drop
+
+# the signal tracks that the supply grid takes on each layer
+grid-tracks: $(IR_DIR)/tracks.txt
+
+$(IR_DIR)/tracks.txt: $(IR_DEF) flow/grid_tracks.tcl
+	@mkdir -p $(@D)
+	TRACKS_DEF=$(IR_DEF) TRACKS_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/grid_tracks.tcl > $(@D)/tracks.log 2>&1 \
+	  || { tail -5 $(@D)/tracks.log; exit 1; }
 
 # The functional ECO stage, for a change to a released layout: the patches in
 # eco/ go to a copy of the sources, the copy is synthesized, and the changed

@@ -1,94 +1,10 @@
-include = "signoff/smd_slice.limits.toml"
-design = "design.json"
+include = ["signoff/smd_slice.limits.toml", "signoff/smd_slice_block.toml"]
 
-[vars]
-flow = "build/flow"
-
-# release 1.3 is a metal-only ECO of release 1.2's layout; the equivalence
-# compares it with release 1.3's RTL as synthesized
-[files]
-synth = "$flow/release/synth/smd_slice.v"
-def = "$flow/metal_eco/smd_slice.def"
-gds = "$flow/final/smd_slice.gds"
-
-# Release 1.2's masks are taken to be made: every cell keeps its master and
-# place, fill included, and only signal wires and vias change.
-[frozen]
-start = "$flow/eco/smd_slice.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-# the supply layers above the signal ones stay as they were; M1 to M7 and
-# their vias are free
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the sequence bit of release 1.3 is wired on spare cells of release 1.2, whose DEF the ECO stage checks against eco/start.sha256"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/fakeram7_256x32.sv"]
-
-[[inserted]]
-hold = { scan_enable = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched by placement"
-
-# scan ports share the south edge's budget
-[[timing.port]]
-name = "scan_*"
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
-
-# in shift mode the functional ports keep their edges' budgets
-[[timing.port]]
-name = "fec_*"
-modes = ["shift"]
-input_ns = [0.0, 0.285]
-output_ns = [0.0, 0.285]
-
-[[timing.port]]
-name = "dsp_*"
-modes = ["shift"]
-input_ns = [0.0, 0.320]
-output_ns = [0.0, 0.320]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 0.320]
-
-[[timing.port]]
-name = "pass_*"
-modes = ["shift"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.390]
-
-# drivers and loads: the clock root buffer is stronger than the data drivers
-[[timing.port]]
-name = "clk"
-driver = "BUFx8_ASAP7_75t_L"
-
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4.0
-
-# hand-off views, made by make views from the final layout; the LEF abstract
-# is release 1.1's, so that the top can drop the block in
-[[rebuilt]]
-committed = "views/smd_slice.lef"
-built = "$flow/views/smd_slice.lef"
-
-[[rebuilt]]
-committed = "views/smd_slice_*.lib"
-built = "$flow/views/smd_slice_*.lib"
+# Power and static drop are judged at full rate, over the workload run's
+# sustained traffic: cycles 5561 to 9532, from the last of the three output
+# streams' first beats to the first of their last ones. The bench's clock
+# rises at 0.354 + 0.709 n ns in cycle n. make check-power-window holds these
+# times to the run's log, since they move whenever the workload's cases do.
+[power]
+from_ns = 3943.103
+to_ns = 6758.542

@@ -1,0 +1,3 @@
+# power over the whole workload run, table loads and drain included, for the
+# run record beside the full-rate figures; run by hand with --only power,ir
+include = ["signoff/smd_slice.limits.toml", "signoff/smd_slice_block.toml"]
