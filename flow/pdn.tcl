@@ -20,6 +20,35 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 0.82 -number_of_straps 2
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 225.92 -number_of_straps 2
 
+# two more M5 pairs in each engine channel, 4.32 um either side of its middle
+# The channel's rails end at both SRAMs. With one pair in the middle they
+# were fed from one side over 8 um, and its SRAM clock buffers and engine
+# flip-flops at the rail ends gave the block's worst drop on both nets. The
+# pairs also share the M5 current into the first M8 stripes above the row's
+# bottom edge, where VSS has none within 8.8 um.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set channels 0
+foreach table [$block getInsts] {
+  if {![regexp {^g_shell\\?\[(\d+)\\?\]\.u_shell_engine\.u_table\.u_macro$} [$table getName] -> lane]} continue
+  set partner [$block findInst "g_inverse\\\[$lane\\\].u_inverse_engine.u_table.u_macro"]
+  if {$partner eq "NULL"} {
+    error "pdn: no inverse engine table beside engine $lane's"
+  }
+  set channel_low [expr {[[$table getBBox] xMax] / double($dbu)}]
+  set channel_high [expr {[[$partner getBBox] xMin] / double($dbu)}]
+  set channel_middle [expr {($channel_low + $channel_high) / 2}]
+  puts [format "pdn: engine channel %d from %.3f to %.3f um, pairs at %.3f and %.3f um" $lane $channel_low $channel_high \
+    [expr {$channel_middle - 4.32}] [expr {$channel_middle + 4.32}]]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 8.64 \
+    -offset [expr {$channel_middle - 4.32 - $core_x0}] -number_of_straps 2
+  incr channels
+}
+if {$channels != 4} {
+  error "pdn: $channels engine channels, not 4"
+}
+
 # cut pitches keep V5 to V7 cuts 46 nm apart and V8 cuts 74 nm apart
 # Seven rows of cuts keep the M6 landing of an M5 to M8 stack under the 0.64 um
 # that M6 allows across its length.
