@@ -2,18 +2,21 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clocks.tcl
 source [file dirname [info script]]/codeword.tcl
 
+if {![info exists ::env(METAL_ECO_CHANGE)] || $::env(METAL_ECO_CHANGE) eq ""} {
+  error "metal eco: no change in eco/ to make"
+}
 set start_dir $::env(ECO_START)
 set out_dir $::env(METAL_ECO_DIR)
 set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir $out_dir
 
-# the start is release 1.2's routed layout, known by the hash of its DEF
+# the start is the released routed layout, known by the hash of its DEF
 set channel [open $::env(ECO_START_HASH)]
 set expected [lindex [read $channel] 0]
 close $channel
 set found [lindex [exec sha256sum $start_dir/eco/smd_slice.def] 0]
 if {$found ne $expected} {
-  error "metal eco: $start_dir/eco/smd_slice.def has sha256 $found, not release 1.2's $expected"
+  error "metal eco: $start_dir/eco/smd_slice.def has sha256 $found, not the release's $expected"
 }
 puts "metal eco: start $start_dir/eco/smd_slice.def, sha256 $found, as recorded"
 
@@ -53,22 +56,6 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
-
-# the logic that the change joins, in the received frame's output unit
-set beat_0 [cell {u_rx_bits_out.beat[0]$_DFFE_PP_}]
-set beat_1 [cell {u_rx_bits_out.beat[1]$_DFFE_PP_}]
-set status_2 [cell {u_rx_bits_out.bits_q[2]$_DFF_P_}]
-set bits_gate [cell u_rx_bits_out.u_bits_gate.u_cell]
-# reset copy 16 is the output unit's (RESET_RX_OUT)
-set unit_reset [cell {u_reset_ctrl.reset[16]$_DFF_P_}]
-
-# The registers keep their polarity (synthesis holds it), so QN is the
-# complement of the register's value.
-set beat_0_n [pin_net $beat_0 QN]
-set beat_1_n [pin_net $beat_1 QN]
-set unit_reset_n [pin_net $unit_reset QN]
-set load [pin_net $bits_gate ENA]
-set status_2_old [pin_net $status_2 D]
 
 # Spares. A cell is free while each input is on its cluster's tie net and no
 # output drives a net.
@@ -142,17 +129,21 @@ proc mean_place {insts} {
   set ys [lmap inst $insts { lindex [center $inst] 1 }]
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
-set sequence_kinds {nand2_0 inv_0 nand2_1 xor2 oa21 nor2_0 buf sdfh}
-set status_kinds {ao22}
-set sequence_cluster [pick_cluster "the sequence register" $sequence_kinds [mean_place [list $beat_0 $beat_1 $unit_reset]]]
-set status_cluster [pick_cluster "the status bit's select" $status_kinds [center $status_2]]
-foreach kind $sequence_kinds {
-  dict set spare $kind [free_spare $sequence_cluster $kind]
+# the spares of one group of the change, from its cluster
+set spare [dict create]
+set spare_anchor [dict create]
+proc take_spares {group kinds anchor} {
+  set cluster [pick_cluster $group $kinds $anchor]
+  foreach kind $kinds {
+    if {[dict exists $::spare $kind]} {
+      error "metal eco: two groups of the change take a spare $kind"
+    }
+    set inst [free_spare $cluster $kind]
+    $inst setDoNotTouch 0
+    dict set ::spare $kind $inst
+    dict set ::spare_anchor $kind $anchor
+  }
 }
-foreach kind $status_kinds {
-  dict set spare $kind [free_spare $status_cluster $kind]
-}
-set flop [dict get $spare sdfh]
 
 # a clock leaf near the spare flip-flop, driven from clk by buffers alone
 proc ungated {net} {
@@ -180,25 +171,33 @@ proc driver_of {net} {
   }
   return ""
 }
-set flop_place [center $flop]
+# the ungated leaf whose buffer is nearest to a spare flip-flop
 set leaf ""
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
-  if {[distance_um [center $inst] $flop_place] > $reach_um} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set net [$clock_pin getNet]
-  if {![ungated $net]} continue
-  set distance [distance_um [center [driver_of $net]] $flop_place]
-  if {$leaf eq "" || $distance < $leaf_distance} {
-    set leaf $net
-    set leaf_distance $distance
+proc clock_leaf {flop} {
+  set flop_place [center $flop]
+  set best ""
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isSequential] || [string match spare_* [$inst getName]]} continue
+    if {[distance_um [center $inst] $flop_place] > $::reach_um} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set net [$clock_pin getNet]
+    if {![ungated $net]} continue
+    set distance [distance_um [center [driver_of $net]] $flop_place]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
   }
+  if {$best eq ""} {
+    error "metal eco: no ungated clock leaf within $::reach_um um of [$flop getName]"
+  }
+  puts [format "metal eco: clock from leaf %s, its buffer %.1f um away" [$best getName] $best_distance]
+  set ::leaf $best
+  set ::leaf_sinks_before [expr {[llength [$best getITerms]] - 1}]
+  set ::leaf_slew_before [leaf_slew $best]
+  return $best
 }
-if {$leaf eq ""} {
-  error "metal eco: no ungated clock leaf within $reach_um um of [$flop getName]"
-}
-puts [format "metal eco: clock from leaf %s, its buffer %.1f um away" [$leaf getName] $leaf_distance]
 
 # the scan chains, from scan_in to scan_out, to find a link to cut
 # A link may pass port, hold or repair buffers and inverters on its way to the
@@ -244,28 +243,35 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 puts "metal eco: chains of $shortest to $longest flip-flops"
 
-# The flip-flop joins a chain that stays within two of the shortest once it
-# is one longer, at the link whose next flip-flop is nearest.
-set link ""
-dict for {index chain} $chains {
-  lassign $chain members links
-  if {[llength $members] + 1 - $shortest > 2} continue
-  foreach entry $links {
-    set distance [distance_um [center [[lindex $entry 1] getInst]] $flop_place]
-    set cost [expr {$distance + ([llength $members] > $shortest ? 5.0 : 0.0)}]
-    if {$link eq "" || $cost < $link_cost} {
-      set link $entry
-      set link_cost $cost
-      set link_chain $index
-      set link_distance $distance
+
+# A spare flip-flop joins one of the shortest chains, so that the chains stay
+# balanced within one flip-flop, at the link whose next flip-flop is nearest.
+set link_chain ""
+proc scan_link {flop} {
+  set flop_place [center $flop]
+  set link ""
+  dict for {index chain} $::chains {
+    lassign $chain members links
+    if {[llength $members] != $::shortest} continue
+    foreach entry $links {
+      set distance [distance_um [center [[lindex $entry 1] getInst]] $flop_place]
+      if {$link eq "" || $distance < $link_distance} {
+        set link $entry
+        set link_distance $distance
+        set ::link_chain $index
+      }
     }
   }
+  if {$link eq ""} {
+    error "metal eco: no chain of $::shortest flip-flops to join"
+  }
+  lassign $link link_net link_iterm
+  set ::link_next [$link_iterm getInst]
+  set scan_branch [pin_net $::link_next SE]
+  puts [format "metal eco: chain %s cut before %s, %.1f um away; scan enable from %s" $::link_chain \
+    [$::link_next getName] $link_distance [$scan_branch getName]]
+  return [list $link_net $::link_next $scan_branch]
 }
-lassign $link link_net link_iterm
-set link_next [$link_iterm getInst]
-set scan_branch [pin_net $link_next SE]
-puts [format "metal eco: chain %s cut before %s, %.1f um away; scan enable from %s" $link_chain \
-  [$link_next getName] $link_distance [$scan_branch getName]]
 
 # slew on the leaf before the flip-flop joins it
 proc leaf_slew {net} {
@@ -279,8 +285,6 @@ proc leaf_slew {net} {
   }
   return $worst
 }
-set leaf_sinks_before [expr {[llength [$leaf getITerms]] - 1}]
-set leaf_slew_before [leaf_slew $leaf]
 
 # The codeword bus keeps its wires. The route stage's layer rule for it stays
 # in the database, and the router would route again every bit that leaves M6
@@ -313,68 +317,16 @@ proc attach {inst pin net} {
   $iterm connect $net
   touch $net
 }
-foreach inst [dict values $spare] {
-  $inst setDoNotTouch 0
+
+# The change comes from eco/: it takes spares with take_spares, a clock leaf
+# and a scan link for a spare flip-flop with clock_leaf and scan_link, joins
+# them with attach, and lists in report_pins the pins whose timing it reports.
+set report_pins {}
+foreach change $::env(METAL_ECO_CHANGE) {
+  puts "metal eco: change $change"
+  source $change
 }
-set zero_n [new_net u_rx_bits_out.eco_beat_zero_n]
-set zero [new_net u_rx_bits_out.eco_beat_zero]
-set take_n [new_net u_rx_bits_out.eco_sequence_take_n]
-set toggled [new_net u_rx_bits_out.eco_sequence_toggled]
-set sequence_next [new_net u_rx_bits_out.eco_sequence_next]
-set sequence_n [new_net u_rx_bits_out.eco_sequence_n]
-set select [new_net u_rx_bits_out.eco_status_2_sequence]
-set status_2_new [new_net u_rx_bits_out.eco_status_2_next]
-
-# beat 0 moving in, from the beat counter
-attach [dict get $spare nand2_0] A $beat_0_n
-attach [dict get $spare nand2_0] B $beat_1_n
-attach [dict get $spare nand2_0] Y $zero_n
-attach [dict get $spare inv_0] A $zero_n
-attach [dict get $spare inv_0] Y $zero
-attach [dict get $spare nand2_1] A $load
-attach [dict get $spare nand2_1] B $zero
-attach [dict get $spare nand2_1] Y $take_n
-
-# sequence register: toggled as beat 0 moves in, cleared by the unit's reset;
-# OA21's A2 stays on the tie-low
-attach [dict get $spare xor2] A $sequence_n
-attach [dict get $spare xor2] B $take_n
-attach [dict get $spare xor2] Y $toggled
-attach [dict get $spare oa21] A1 $toggled
-attach [dict get $spare oa21] B $unit_reset_n
-attach [dict get $spare oa21] Y $sequence_next
-attach $flop D $sequence_next
-attach $flop CLK $leaf
-attach $flop QN $sequence_n
-
-# Scan: the link's input now goes through the new flip-flop. The spare
-# buffer delays its scan input, since the flip-flop's leaf can be earlier
-# than the one before it in the chain (2 ps of hold at FF without it).
-set scan_delayed [new_net u_rx_bits_out.eco_sequence_scan_in]
-attach [dict get $spare buf] A $link_net
-attach [dict get $spare buf] Y $scan_delayed
-attach $flop SI $scan_delayed
-attach $flop SE $scan_branch
-attach $link_next SI $sequence_n
-
-# Status bit 2 takes the sequence bit in beat 0. AO22's B2 takes beat 0 as
-# well, which the select implies, in place of a tie-high: sign-off counts a
-# spare tie cell with an open output as no cell, and would count it added.
-attach [dict get $spare nor2_0] A $zero_n
-attach [dict get $spare nor2_0] B $sequence_n
-attach [dict get $spare nor2_0] Y $select
-attach [dict get $spare ao22] A1 $zero_n
-attach [dict get $spare ao22] A2 $status_2_old
-attach [dict get $spare ao22] B1 $select
-attach [dict get $spare ao22] B2 $zero
-attach [dict get $spare ao22] Y $status_2_new
-attach $status_2 D $status_2_new
-puts "metal eco: [dict size $spare] spares connected for the sequence bit"
-
-# the timing models' two ports that the readback failed in release 1.2
-set readback_edits {}
-source [file dirname [info script]]/metal_eco_readback.tcl
-puts "metal eco: [llength $readback_edits] pins moved for the readback, [llength $new_nets] nets added in all"
+puts "metal eco: [dict size $spare] spares connected, [llength $new_nets] nets added"
 
 # only the nets whose pins changed are routed again
 set count 0
@@ -422,28 +374,30 @@ puts $channel "start_def_sha256 $found"
 puts $channel "drc_markers $drc_markers"
 puts $channel "nets_routed [dict size $touched]"
 puts $channel "nets_added [llength $new_nets]"
-foreach kind [dict keys $spare] {
-  set inst [dict get $spare $kind]
+dict for {kind inst} $spare {
   puts $channel [format "spare %s %s %.1f um" [$inst getName] [[$inst getMaster] getName] \
-    [distance_um [center $inst] [expr {$kind in $status_kinds ? [center $status_2] : [mean_place [list $beat_0 $beat_1 $unit_reset]]}]]]
+    [distance_um [center $inst] [dict get $spare_anchor $kind]]]
 }
-puts $channel "leaf [$leaf getName] sinks $leaf_sinks_before to [expr {[llength [$leaf getITerms]] - 1}]"
-puts $channel [format "leaf_slew_ps %.1f to %.1f" $leaf_slew_before [leaf_slew $leaf]]
-puts $channel "scan_chain $link_chain cut before [$link_next getName], [llength [lindex [dict get $chains $link_chain] 0]] to [expr {[llength [lindex [dict get $chains $link_chain] 0]] + 1}] flip-flops"
+if {$leaf ne ""} {
+  puts $channel "leaf [$leaf getName] sinks $leaf_sinks_before to [expr {[llength [$leaf getITerms]] - 1}]"
+  puts $channel [format "leaf_slew_ps %.1f to %.1f" $leaf_slew_before [leaf_slew $leaf]]
+}
+if {$link_chain ne ""} {
+  puts $channel "scan_chain $link_chain cut before [$link_next getName], $shortest to [expr {$shortest + 1}] flip-flops"
+}
 foreach {check delay corner} {setup max slow hold min fast hold min slow} {
-  foreach pin [list [$flop getName]/D [$flop getName]/SI [$status_2 getName]/D [$link_next getName]/SI] {
+  foreach pin $report_pins {
     set path [lindex [find_timing_paths -to [sta::find_pin $pin] -path_delay $delay -corner $corner] 0]
     puts $channel [format "slack %s %s %s %.1f ps" $check $corner $pin [get_property $path slack]]
   }
 }
-foreach edit $readback_edits {
-  puts $channel "readback_edit $edit"
-}
 close $channel
-report_checks -to [list [$flop getName]/D [$status_2 getName]/D] -path_delay max -corner slow -fields {slew cap fanout} \
-  -digits 1 > $report_dir/metal_eco_paths.txt
-report_checks -to [list [$flop getName]/D [$status_2 getName]/D] -path_delay min -corner fast -fields {slew cap fanout} \
-  -digits 1 >> $report_dir/metal_eco_paths.txt
+if {[llength $report_pins]} {
+  report_checks -to $report_pins -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
+    > $report_dir/metal_eco_paths.txt
+  report_checks -to $report_pins -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
+    >> $report_dir/metal_eco_paths.txt
+}
 
 set views_dir $report_dir/metal_eco
 set recursion_origin "Written by the metal-only ECO stage from the changed layout and its extracted parasitics."
