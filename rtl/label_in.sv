@@ -94,7 +94,12 @@ module label_in (
       open_next = !closing;
       due_next = beat_due + 2'd1;
     end
-    used_next = used + {3'd0, start} - {3'd0, frame_taken};
+    // A select on the two late bits, not an add: the ready input then reaches
+    // used_next and ready_q through no adder carry cell, whose carry-to-sum
+    // arc the timing model writer drops.
+    used_next = used;
+    if (start & !frame_taken) used_next = used + 4'd1;
+    if (!start & frame_taken) used_next = used - 4'd1;
   end
 
   always_ff @(posedge clk) begin
