@@ -5,9 +5,9 @@ OPENROAD ?= openroad
 
 CHECK_DIR ?= build/checks
 CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/floorplan/smd_slice.def
-CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/metal_eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/route/smd_slice.def) $(FLOW_DIR)/place/smd_slice.def)
-CHECK_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/metal_eco/smd_slice.spef $(FLOW_DIR)/eco/smd_slice.spef $(FLOW_DIR)/route/smd_slice.spef))
-CHECK_SYNTH ?= $(firstword $(wildcard $(FLOW_DIR)/release/synth/smd_slice.v) $(FLOW_DIR)/synth/smd_slice.v)
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/route/smd_slice.def) $(FLOW_DIR)/place/smd_slice.def)
+CHECK_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/eco/smd_slice.spef $(FLOW_DIR)/route/smd_slice.spef))
+CHECK_SYNTH ?= $(FLOW_DIR)/synth/smd_slice.v
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_NETLIST ?= $(CHECK_DIR)/netlists/$(subst /,_,$(basename $(CHECK_DEF))).v
 CHECK_CHAINS ?= $(basename $(CHECK_NETLIST))_chains.f
