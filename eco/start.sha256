@@ -1,1 +1,1 @@
-d831a5adac3eb919def3bd4d08bfa473a648cf67b26bea828f7ba335562ced48  smd_slice.def
+e80797fe14e8a56f9f3032252566f7395a32f1a1ba782f8c364633bcead14417  smd_slice.def
