@@ -245,7 +245,8 @@ puts "metal eco: chains of $shortest to $longest flip-flops"
 
 
 # A spare flip-flop joins one of the shortest chains, so that the chains stay
-# balanced within one flip-flop, at the link whose next flip-flop is nearest.
+# balanced within one flip-flop, at the link whose next flip-flop is nearest,
+# and no farther than a spare may be.
 set link_chain ""
 proc scan_link {flop} {
   set flop_place [center $flop]
@@ -264,6 +265,10 @@ proc scan_link {flop} {
   }
   if {$link eq ""} {
     error "metal eco: no chain of $::shortest flip-flops to join"
+  }
+  if {$link_distance > $::reach_um} {
+    error [format "metal eco: the nearest link of a chain of %d flip-flops is %.1f um from %s, beyond %.0f um" \
+      $::shortest $link_distance [$flop getName] $::reach_um]
   }
   lassign $link link_net link_iterm
   set ::link_next [$link_iterm getInst]
