@@ -133,7 +133,7 @@ Reset
 Scan and test
 -------------
 
-The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the unused spare flip-flops are outside the chains. Release 1.3's sequence register, a spare flip-flop, is on chain 12, which holds 788 flip-flops like the longest (section Metal-only ECO stage). Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the unused spare flip-flops are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
 
 The place stage stitches the chains by location after a first global placement, so that placement and repair see a complete netlist. Once the clock tree stands, the clock tree stage stitches them again in the order of the tree. The flip-flops are taken leaf by leaf, depth first, with the nearest leaf or flip-flop next, and the order is cut into 16 equal chains that keep their ports and port buffers. A link between two flip-flops on one leaf buffer shares the whole clock path, so it meets hold at FF without a delay cell. A link between leaves sees the 5% early and late derates on the clock paths below their common buffer, and most such links need one or two delay cells.
 
@@ -194,7 +194,30 @@ The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above,
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. Static drop is at most 3% per rail. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. With the SRAM clock gates the bench workload draws about 1.8 mW per macro, and sign-off's 59.8 mW gives a drop of 1.62% on VDD and 1.90% on VSS (run 13). The block's power with the requirement's SRAM figures is lower (45.9 mW), so sign-off's figure bounds the drop over the whole workload. Over its sustained traffic alone the block draws 115.4 mW with the views' SRAM power, and the drop is 2.44% on VDD and 3.30% on VSS, above the limit; with the requirement's SRAM figures that traffic draws 68.5 mW, for which the drop scaled from the whole run is about 2.2% (run 13, an estimate). The sign-off command adds a stated macro power to the views' own, so that case cannot be run as such. Release 1.1's 96.0 mW at a drop of 2.12% did not cover the sustained rate, since its logic activity was that of the whole run. These figures rest on the typical-only SRAM views and are estimates.
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. The core's M5 pairs (VSS and VDD, 0.12 um wide and 0.192 um apart) repeat every 10.8 um, and the M8 stripes alternate between the nets every 5.4 um, so each net meets M8 every 10.8 um in y. Each engine channel has two more pairs, whose VSS straps stand 4.32 um either side of the channel's middle, each with its VDD strap 0.192 um east of it. The grid script finds the channels from the placed count tables and stops unless it finds four. The codeword columns have two more pairs each.
+
+Static drop is at most 3% per rail at full rate, with the SRAMs at their views' energy. Sign-off's power window is the workload run's sustained traffic, cycles 5561 to 9532, from the last of the three output streams' first beats to the first of their last ones (the bench clock rises at 0.354 + 0.709 n ns in cycle n), so power and drop are judged there. ``make check-power-window`` derives the window from the workload run's log and fails when signoff/smd_slice.toml's differs. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. At full rate every macro is clocked in about 98% of the cycles, so their clock gates save little there. The power goal counts the SRAMs at the requirement's figures (``power_full_rate_mw``, sign-off's power less its macro power plus 15.2 mW), and the drop is judged at the views' energy, which bounds the requirement's case. These figures rest on the typical-only SRAM views and are estimates.
+
+In release 1.3 each engine channel had one core pair within its rails, and the rails ran 7.4 to 10.4 um from it to their far ends at the SRAMs (10.2 um in channel 0, whose western core pair lies in the table's halo and feeds no rail), where the SRAM clock buffers and engine flip-flops sit. At the row's bottom edge the channel's VSS strap met its first M8 stripe 8.8 um above its end, VDD's 3.2 um. Over the sustained traffic that gave 3.30% on VSS and 2.44% on VDD, both at rail ends in channel 2, the busiest. Solved again with the rails ideal, the drop at the VSS peak fell by 10.6 mV of its 23.1 mV, and with M5 ideal by 10.4 mV (``make ir-report``, run 14). With the two extra pairs the longest rail run in a channel is 2.6 to 3.8 um, and the current into M8 is shared by three VSS straps. The eastern VSS strap of each channel stops at the row's bottom edge, since the inverse codebook below reaches 4 nm under it and the grid generator cuts it there, while the western one runs on beside the codebook to the VSS stripe below the row. The drop is now worst in the north band above the SRAM row, where VSS is about twice VDD on average, because the band's only VSS M8 stripe lies at its bottom edge and its VDD stripe in its middle. A VSS stripe at the band's top edge was not placed by the grid generator, and the M8 stripes cannot move, since the codeword tracks over the row lie between their via stacks. The extra pairs take 1.2% more of M5's track length (section Signal tracks of the grid).
+
+Signal tracks of the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grid-tracks`` (flow/grid_tracks.tcl) adds up the length of each routing track that lies within a supply shape, its spacing and half a minimum wire:
+
+===== ========== ====== ============ ============
+layer direction  tracks run 13 (1.3) run 14 (1.4)
+===== ========== ====== ============ ============
+M1    vertical   6,480  3.46%        3.46%
+M2    horizontal 4,031  7.40%        7.40%
+M3    vertical   6,480  0.13%        0.17%
+M4    horizontal 3,240  0.73%        0.81%
+M5    vertical   4,860  8.75%        9.96%
+M6    horizontal 2,430  2.45%        3.26%
+M7    vertical   3,645  0.32%        0.35%
+===== ========== ====== ============ ============
+
+The M1 and M2 rails cross or cover their tracks in every row, and M5 carries the stitching straps. The share is of track length over the die. Global route ended with no overflow on both layouts.
 
 Spare cells
 -----------
@@ -217,13 +240,13 @@ TIELOx1   1     ties every input of the cluster
 TIEHIx1   1     constant 1 for a fix, otherwise open
 ========= ===== ==============================================
 
-Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and joins it to a chain by metal alone: one link of a nearby chain is cut, the flip-flop takes that link's SI and drives the next flip-flop's SI, and its SE moves from the tie cell to the nearest ``scan_enable`` branch. That chain is then one flip-flop longer, two longer than the shortest at most. A spare clock gate put to use has its SE moved to ``scan_enable`` in the same way, so that shift still reaches its registers. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch, since the tree builder is known to stop at a dont_touch flip-flop whether or not it is clocked. It drives nothing, so repair leaves it in place, and every spare cell is still present in the final layout. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
+Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and joins it to a chain by metal alone: one link of a nearby chain is cut, the flip-flop takes that link's SI and drives the next flip-flop's SI, and its SE moves from the tie cell to the nearest ``scan_enable`` branch. The chain taken is one of the shortest, so the chains stay balanced within one flip-flop. A spare clock gate put to use has its SE moved to ``scan_enable`` in the same way, so that shift still reaches its registers. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch, since the tree builder is known to stop at a dont_touch flip-flop whether or not it is clocked. It drives nothing, so repair leaves it in place, and every spare cell is still present in the final layout. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
 
 The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
 
 After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a gate inserted on a path from a spare 12 um away adds about 20 ps of wire there and back, before its own delay. The recursion's 15 ps of slack therefore covers resizing and swaps on its own cells, and a gate inserted on it only from a cluster within about 8 um. The clusters in the engine channels stand about 25 um apart, so that reach covers some 40% of a channel. No cluster is placed at the recursion logic itself.
 
-Release 1.3's metal-only change uses 12 spares on three clusters (section Metal-only ECO stage), and 646 are left.
+Release 1.4 is a new layout, and all 658 spares are unused. Release 1.3's metal-only change had used 12 of them.
 
 The place stage prints the counts in its log and writes each cluster's place and the totals (``spare_clusters``, ``spare_cells``, ``spare_area_um2`` and the reach) to ``reports/place_spares.txt``, so that size figures give the spare cells apart from the logic, taps, hold and repair buffers and SRAMs.
 
@@ -235,32 +258,11 @@ LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the c
 Metal-only ECO stage
 --------------------
 
-Release 1.3 adds the sequence bit on ``fec_rx`` (interface document, section Inverse mapping) to release 1.2's layout as a metal-only change: every cell keeps its master and place, fill included, and only signal wires and vias change. rtl/ holds release 1.3. ``make`` builds release 1.2's layout first, from a copy of rtl/ in ``build/flow/base`` to which eco/base/release_1_2.patch takes the change out again. Each file of the copy must have the sha256 that release 1.2's commit (``0599e15``) gives it, as eco/base/release_1_2.sha256 holds them (``make base-hashes`` writes that file from the commit), and the stage stops unless the base's final DEF has the hash in eco/start.sha256. The metal-only ECO stage (``make metal-eco``, flow/metal_eco.tcl) then works on that database and writes ``build/flow/metal_eco``.
+A change that must keep every cell's master and place, fill included, is made by metal alone on the spare cells. The stage (``make metal-eco``, flow/metal_eco.tcl) works on the routed database of ``build/flow/eco``, stops unless its DEF has the hash in eco/start.sha256 (release 1.4's), and writes ``build/flow/metal_eco``. The change itself is a script in eco/ (``eco/metal_*.tcl``), and the stage stops when there is none. Release 1.3's change, the sequence bit on ``fec_rx``, was made this way on release 1.2's layout (commit ``910ef2f``); release 1.4 holds it in its RTL.
 
-The change is mapped by hand onto the spare cells, since it is small and a metal-only change can use only what the clusters hold. The nets it joins are found by the registers' names: the output unit's beat counter, the status register ``bits_q[2]``, its clock gate's enable (``load``) and the unit's reset copy (``reset[16]``). Every register keeps its polarity, so QN is its value's complement.
+A change is mapped by hand onto the spares, since a metal-only change can use only what the clusters hold. It finds the nets it joins by the registers' names and reconnects pins with the stage's own procedures. Each group of cells takes the nearest cluster that holds all its functions free within 25 um of an anchor point, counted at the cluster's tie-low cell. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used, because the sign-off command counts a tie cell with an open output as no cell and would count one added. A spare flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone, and joins one of the shortest chains at the link nearest to it (section Spare cells). A spare buffer can delay its scan input where its leaf is earlier than that of the flip-flop before it.
 
-============================= ================= =================================================
-net                           spare             function
-============================= ================= =================================================
-beat not zero                 NAND2             NAND of the two beat bits' complements
-beat zero                     INV               its complement
-take, low active              NAND2             ``load`` and beat zero
-toggled                       XOR2              sequence complement XOR take complement
-sequence next                 OA21              toggled AND the reset copy's complement (A2 on
-                                                the tie-low)
-sequence register             SDFH              QN is the sequence bit's complement
-status select                 NOR2              beat not zero NOR sequence complement
-status bit 2 next             AO22              (beat not zero AND old D) OR (select AND beat zero)
-scan input delay              BUF               ahead of the new flip-flop's SI
-============================= ================= =================================================
-
-The sequence register and its logic take the nearest cluster that holds all their functions free within 25 um of the mean place of the beat and reset registers, and the AO22 the nearest free one within 25 um of ``bits_q[2]``, each cluster counted at its tie-low cell. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used: the sign-off command counts a tie cell with an open output as no cell, so it would count one added. The flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone. It joins a chain by the procedure of section Spare cells, at the link nearest to it in a chain that stays within two flip-flops of the shortest. The spare buffer delays its scan input, since its leaf may be earlier than that of the flip-flop before it in the chain.
-
-The same stage makes the two changes that bring the timing models of ``dsp_symbol_ready`` and ``fec_rx_ready`` within the views readback's bounds (flow/metal_eco_readback.tcl). The model writer times a signal and its complement on one gate as switching together, and OpenSTA does not. The OA331 behind ``dsp_symbol_ready`` takes a signal on two inputs and its complement on two others, which makes the model's hold time 7.6 ps pessimistic at SS. Its function, the XNOR of two signals ANDed with a third, is rebuilt as NOR2(XOR2, INV) on the nearest cluster with those spares free, and the OA331 is left without a load. The model writer also does not follow a full adder's arc from CON to SN, which made the setup time of ``fec_rx_ready`` 1.7 ps optimistic. Two pairs of like pins are swapped (an OR4 and an XOR2), so that the adder's sum takes the OR4's fastest input and the path through its carry, which both tools time, is the longer.
-
-Only the nets whose pins changed lose their wires and are routed again, incrementally. The route stage's layer rule for the codeword bus stays in the database, and with it the router routed 25 untouched codeword nets again even with no change at all, so the stage drops that rule first. The stage stops if any cell was added, moved or changed master. It writes the change, the spares used, the clock leaf's sinks and slew before and after, the chain that took the flip-flop and the slack at every pin it touched to ``reports/metal_eco_change.txt``. ``make net-changes`` compares the start's and the final DEF net by net (flow/net_changes.py), and ``make pictures`` draws the changed nets.
-
-The sign-off configuration compares the final netlist with release 1.3's RTL as synthesized (``make release-synth``) and with the RTL. Its ``[frozen]`` table holds the start's cells and fill in place (``base_layers``), the pins, their order and the outline, and the supply layers V7 to M9; M1 to M7 and their vias are free.
+Only the nets whose pins changed lose their wires and are routed again, incrementally. The route stage's layer rule for the codeword bus stays in the database, and with it the router routed 25 untouched codeword nets again even with no change at all, so the stage drops that rule first. The stage stops if any cell was added, moved or changed master. It writes the change, the spares used, the clock leaf's sinks and slew before and after, the chain that took a flip-flop and the slack at the pins the change names to ``reports/metal_eco_change.txt``. ``make net-changes`` compares the start's and the final DEF net by net (flow/net_changes.py). The metal-only change's own sign-off configuration has a [frozen] table against the start's DEF that keeps the base layers, pins, pin order, outline and the supply layers V7 to M9.
 
 Functional ECO stage
 --------------------

@@ -2,18 +2,19 @@ name,figure,value
 smd_slice,bench_cycles,9625
 smd_slice,bench_symbols_per_cycle,4
 smd_slice,bench_tx_latency_cycles,36
-smd_slice,cell_area_um2,9382.45
+smd_slice,cell_area_um2,9296.63
 smd_slice,core_area_um2,35444.6
 smd_slice,die_area_um2,36279.7
 smd_slice,excepted_endpoints,0
 smd_slice,exceptions,2
-smd_slice,hold_slack_ns,0.005829
+smd_slice,hold_slack_ns,0.006459
 smd_slice,period_ns,0.709
-smd_slice,power_mw,59.758
-smd_slice,setup_slack_ns,0.02236
-smd_slice,synth_cells,46626
+smd_slice,power_full_rate_mw,68.0774
+smd_slice,power_mw,114.966
+smd_slice,setup_slack_ns,0.01014
+smd_slice,synth_cells,46435
 smd_slice,timed_endpoints,55662
-smd_slice,wire_length_um,593198
+smd_slice,wire_length_um,595384
 smd_slice-eco,bench_cycles,9625
 smd_slice-eco,bench_symbols_per_cycle,4
 smd_slice-eco,bench_tx_latency_cycles,36
