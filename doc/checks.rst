@@ -16,6 +16,9 @@ check-scan-shift  ``checks/scan_shift_tb.sv``              the same netlist and 
 check-xreset      ``checks/xreset_tb.sv``                  RTL, then the synthesized netlist
 check-slvt        ``checks/slvt_share.tcl``                routed or placed DEF
 check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF, SPEF of the routed one
+check-power-      ``checks/power_window.py``               the workload run's log of the release run
+window                                                     (CI: of its own bench run), the sign-off
+                                                           configuration and ``constraints/func.sdc``
 ================= ======================================== ===========================================
 
 The inputs can be given on make's command line:
@@ -191,6 +194,16 @@ func at FF, reference pin moved to the register's D pin  no register clock pin
 ======================================================== ==========================================================
 
 A copy whose SDC view of mode shift at SS defines and calls a proc of its own passed.
+
+Power window
+------------
+
+Sign-off judges power and static drop over its power window, which signoff/smd_slice.toml sets to the workload run's sustained traffic. ``checks/power_window.py`` reads the workload run's log, takes the three output streams' first and last handshake cycles that the bench prints, and derives the span in which all three move, from the latest first handshake to the earliest last one. It converts both cycles to the bench's rising edges, which fall at the low phase plus n periods (the bench's high phase is half the period rounded to the picosecond, and the period is the SDC's), and fails unless the configuration's ``from_ns`` and ``to_ns`` equal them within 0.5 ps. It also fails on a log without a passing run or without all three streams, on a stream below four symbols a cycle and on a window that is not a number. ``make check-power-window`` reads the release run's log; CI's ``ci-power-window`` reads that of its own bench run. It was seen to fail on a configuration with the window moved by one cycle (3943.812 ns, the check naming 3943.103 ns) and on a missing log, and passed on release 1.3's workload log.
+
+Drop by region and layer
+------------------------
+
+``make ir-report`` is a report, not a bar. ``flow/ir_map.tcl`` solves each supply net's static drop in OpenROAD on the final DEF, with the instance power of a sign-off run (``build/signoff/smd_slice/power/instances.tsv``, or ``IR_SIGNOFF``), the platform's layer and via resistance and M8 and M9 at M7's sheet resistance, as sign-off takes them, fed at the M9 pins. It stops on a power table of another layout (an instance that the layout lacks) or with another header. Each further case solves it with one group of layers nearly ideal. ``flow/ir_report.py`` gives each net's worst instance, the worst and mean drop by region of the floorplan (the north band, each engine channel, the rest of the SRAM row, the lane columns), the drop at each net's worst instance in each case, and a drop map per net. It stops on a voltage file with an unparsed row or no instance, on a region without an instance and on a DEF whose count tables are not eight. On release 1.3's layout and power the case as built gave sign-off's 2.44% and 3.30% exactly. It was seen to stop on a voltage file with a row of four fields, on one with its header alone, and on a power table with another header. ``make grid-tracks`` (``flow/grid_tracks.tcl``) adds up the signal track length that the supply shapes, their spacing and half a minimum wire take on each routing layer, and stops on a layer without tracks.
 
 Power by group
 --------------

@@ -226,10 +226,10 @@ Release 1.3 added the sequence bit on ``fec_rx`` as a metal-only ECO on release 
      - fix
      - covered by
    * - S1
-     - The ECO stage takes a chain link on any chain that stays within two flip-flops of the shortest once it is one longer, with a 5 um penalty on chains longer than the shortest. If the nearest link on a 787-flop chain were more than 5 um farther than one on a 788-flop chain, a 789-flop chain would follow, which the scan check, whose bar is balance within one, fails. The specification's Spare cells procedure allows two, its Scan section one.
+     - The ECO stage takes a chain link on any chain that stays within two flip-flops of the shortest once it is one longer, with a 5 um penalty on chains longer than the shortest. If the nearest link on a 787-flop chain were more than 5 um farther than one on a 788-flop chain, the chains would end up 787 to 789, which the scan check (balance within one) fails.
      - low
-     - None in release 1.3: the link taken is on chain 12, of 787 flip-flops, 0.6 um from the new flip-flop, and the chains are 787 to 788. A later change should take the shortest chains only. The stage's script is release 1.3's and was not changed after the release run.
-     - The scan check of run 13 (16 chains of 787 to 788). It would fail a layout with chains two apart, in CI and in ``make signoff``. Not covered: no run places the flip-flop near 788-flop chains alone.
+     - Release 1.3 took chain 12, of 787 flip-flops. Release 1.4's stage takes a link only on a chain of the shortest length, so the chains stay within one flip-flop (review row G1 bounds its distance).
+     - A scratch change on release 1.4's layout joined ``spare_44_sdfh`` to chain 8 (787 to 788, run 14). The scan check of run 15 (16 chains of 787 to 788).
    * - S2
      - The stage measures a cluster's distance from its tie-low cell, and its change report each spare's own distance: cluster 44 is 8.5 um from ``bits_q[2]`` in the log and its AO22 6.7 um in the report.
      - low
@@ -240,4 +240,39 @@ Release 1.3 added the sequence bit on ``fec_rx`` as a metal-only ECO on release 
      - low
      - None: the readback, which judges the result, passes on the routed layout, with every margin between -0.28 and 0.50 ps.
      - Views readback of run 13. Passed.
+
+Full-rate grid
+--------------
+
+Release 1.4 judges power and drop at full rate and adds two M5 pairs to each engine channel (smd_slice specification, section Power). A reviewer who had no part in it got the requirements, the specification's Floorplan, Power, Clocking, Spare cells and Metal-only ECO sections, the grid and floorplan scripts and the kit's LEF, and worked the cases through on the built layout, with an A/B build of the old and the new grid on the same RTL, which reproduced the flow's figures exactly. The cases that showed no fault were the codeword tracks (the new via stacks land on M6 only at the existing M8 heights, and 1,048 tracks stay clear), the tables' halos (the straps stand 3.4 um or more from them), the SRAM pins' escape (a third of each table's pins lose their straight M4 track 3.6 um into the channel, and routing closes with no overflow and no DRC marker), the spare tiles, the power window's times against the bench's clock, the full-rate power goal's 15.2 mW, and the balance of the chains under the new chain rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A spare flip-flop may join only a chain of the shortest length, and release 1.4's four chains of 787 flip-flops lie west of x = 177 um. 14 of the 47 spare flip-flops are more than 25 um from any of their links; ``spare_09_sdfh`` at (218.1, 14.6) is 102.5 um from the nearest, so a change would add about 200 um of scan wire.
+     - medium
+     - The stage stops and names the distance when the nearest link of a shortest chain is beyond the spares' reach of 25 um, as it does for cells. The short chains stay where the tree order cuts them, which the integration notes give as a limit of the spare flip-flops.
+     - A scratch change with ``spare_09_sdfh`` on release 1.4's layout stopped at 102.5 um (run 14). Not covered: spreading the short chains over the die.
+   * - G2
+     - The eastern VSS strap of each channel overlaps the inverse codebook below the row by 4 nm (37.188 to 37.308 um against the codebook's edge at 37.304 um in channel 0), and the grid generator cuts it from y = 15.1 to 59.4 um. It has 10 via stacks to M8 instead of 14 and misses the VSS stripe below the row, so only the western strap of each channel reaches it.
+     - low
+     - None in release 1.4: the drop in the channels is 5.1 to 7.3 mV on VSS, well under the north band's 14.4 mV, and the specification now says which strap reaches the stripe below the row.
+     - Drop by region of run 14 and sign-off's ir check of run 15. Not covered: a grid check that counts the stacks of each channel strap.
+   * - G3
+     - The new pairs were placed about the channel's middle without regard to the core pairs already in the channel. In channel 0 the new strap at 37.248 um stands 1.07 um from the core strap at 36.18 um, while the core strap at 25.38 um lies in the table's halo and feeds no rail. Release 1.3's longest rail runs were 10.2 um (channel 0) and 9.3 um (channel 3), not 8 um as the plan said, and VDD's first M8 stripe was 3.2 um above its strap's end, not 1.9 um.
+     - low
+     - The specification gives the measured rail runs (7.4 to 10.4 um in release 1.3, 2.6 to 3.8 um in release 1.4) and the M8 distances. The pairs stay where they are, since a placement that minimizes the longest run would shorten it by well under a micrometre in three of the four channels.
+     - Rail runs measured on the DEFs of runs 13 and 14.
+   * - G4
+     - The new grid cost timing in the A/B build: setup slack at SS 10.7 ps with the old grid against 2.9 ps with the new one in the flow's timing after routing, and the recursion's 16.6 against 14.3 ps before the ECO stage (17.1 ps after it). The worst path is in ``demap_lane`` 2, away from the new straps, so the loss comes from a changed placement.
+     - low
+     - Recorded in runs/14_full_rate_grid.rst. Sign-off judges both with extracted parasitics.
+     - Sign-off of run 15: setup +10.1 ps at SS. The recursion's own check gives 17.6 ps and the recursion report 20.1 ps, both at least 15 ps.
 

@@ -33,24 +33,24 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist holds 46,616 cells and 12,603 registers, and the placed block holds the cells below (run 11 in runs/, the release run of release 1.2; run 07 of release 1.0 beside it). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of release 1.4 holds 46,435 cells and 12,604 registers, and the placed block holds the cells below (run 15 in runs/, the release run of release 1.4; run 11 of release 1.2 beside it). Fill and decap cells are not counted.
 
 =================================================== ======== ========
-cells                                               run 11   run 07
+cells                                               run 15   run 11
 =================================================== ======== ========
-logic, from synthesis and its remapping by repair   47,435   47,345
-repair buffers                                      3,639    3,535
-port buffers                                        881      1,200
-hold delay cells                                    4,137    3,949
-clock tree buffers                                  1,899    1,570
+logic, from synthesis and its remapping by repair   46,403   47,435
+repair buffers                                      3,703    3,639
+port buffers                                        1,380    881
+hold delay cells                                    3,930    4,137
+clock tree buffers                                  1,982    1,899
 codeword repeaters                                  512      512
 spare cells                                         658      658
 taps and end caps                                   9,711    9,711
 SRAM macros                                         16       16
-placed in all                                       68,888   68,496
+placed in all                                       68,295   68,888
 =================================================== ======== ========
 
-Release 1.3's metal-only ECO (run 13) changed no cell, so these are its counts too. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
+Release 1.3's metal-only ECO (run 13) changed no cell of run 11. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
 
 Transmit
 --------
@@ -201,7 +201,7 @@ Static drop is at most 3% per rail at full rate, with the SRAMs at their views' 
 In release 1.3 each engine channel had one core pair within its rails, and the rails ran 7.4 to 10.4 um from it to their far ends at the SRAMs (10.2 um in channel 0, whose western core pair lies in the table's halo and feeds no rail), where the SRAM clock buffers and engine flip-flops sit. At the row's bottom edge the channel's VSS strap met its first M8 stripe 8.8 um above its end, VDD's 3.2 um. Over the sustained traffic that gave 3.30% on VSS and 2.44% on VDD, both at rail ends in channel 2, the busiest. Solved again with the rails ideal, the drop at the VSS peak fell by 10.6 mV of its 23.1 mV, and with M5 ideal by 10.4 mV (``make ir-report``, run 14). With the two extra pairs the longest rail run in a channel is 2.6 to 3.8 um, and the current into M8 is shared by three VSS straps. The eastern VSS strap of each channel stops at the row's bottom edge, since the inverse codebook below reaches 4 nm under it and the grid generator cuts it there, while the western one runs on beside the codebook to the VSS stripe below the row. The drop is now worst in the north band above the SRAM row, where VSS is about twice VDD on average, because the band's only VSS M8 stripe lies at its bottom edge and its VDD stripe in its middle. A VSS stripe at the band's top edge was not placed by the grid generator, and the M8 stripes cannot move, since the codeword tracks over the row lie between their via stacks. The extra pairs take 1.2% more of M5's track length (section Signal tracks of the grid).
 
 Signal tracks of the grid
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 ``make grid-tracks`` (flow/grid_tracks.tcl) adds up the length of each routing track that lies within a supply shape, its spacing and half a minimum wire:
 

@@ -327,6 +327,11 @@ The draws place ten mutants in rx_bits_out, and all are caught. One lies on the 
 
 Every survivor is one of release 1.2 in the same draw, as listed in section Coverage and mutants, but for one in draw 3, where the new RTL moved the draw: the slot gate of ``tx_frame_in`` entry 3, beat 2, with ``start`` stuck at 1 (line 128). It loads the slot while beat 2 of the open frame in entry 3 is due, like the slot gate mutant of the default draw, and the real beat 2 is written over it before the entry is read. It was not run by hand.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's function and its locked testbench. label_in writes its store count's next value as a select on ``start`` and ``frame_taken`` instead of an add (smd_slice integration notes, section Views); the two forms are equal for every value of the count, and sign-off's ``equiv`` and ``rtl`` checks prove the routed netlist equal to that RTL. In run 15 all nine bench runs passed on the RTL and the netlists, coverage stayed at 100% of lines and 99.6% of branches, and the default draw gave 30 of 30 and 19 of 20, the survivor being the ``tx_frame_in`` slot gate listed above. Draws 1 to 4 were not run again for this release.
+
 Running
 -------
 
