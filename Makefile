@@ -42,7 +42,7 @@ CTS_INPUTS := $(FLOW_DIR)/place/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/ct
 ROUTE_INPUTS := $(FLOW_DIR)/cts/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/route.tcl flow/codeword.tcl flow/margins.tcl flow/clocks.tcl flow/reports.tcl \
   flow/final_reports.tcl $(ROUTE_HOOK)
 ECO_INPUTS := $(FLOW_DIR)/route/smd_slice.odb $(SDC_FILE) flow/setup.tcl flow/eco.tcl flow/codeword.tcl flow/margins.tcl flow/clocks.tcl flow/reports.tcl \
-  flow/final_reports.tcl $(ROUTE_HOOK)
+  flow/final_reports.tcl $(ROUTE_HOOK) flow/gate.py
 METAL_ECO_CHANGE ?= $(sort $(wildcard eco/metal_*.tcl))
 METAL_ECO_INPUTS := $(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef \
   eco/start.sha256 $(SDC_FILE) flow/setup.tcl flow/metal_eco.tcl flow/clocks.tcl flow/codeword.tcl flow/reports.tcl \

@@ -23,8 +23,24 @@ set setup_ends [expr {[failing_ends max slow] + [failing_ends max fast]}]
 set hold_ends [expr {[failing_ends min fast] + [failing_ends min slow]}]
 puts "eco: $setup_ends setup and $hold_ends hold ends fail"
 
+# Codeword halves that the router took across off M6 between the columns,
+# as the flow's gate measures them, are routed again on their own. The router
+# sent one such half of the first layout of release 1.4 through an engine
+# channel on M4 and M5, and alone it found a path on M6.
+set strays_file $report_dir/eco_codeword_strays.txt
+file delete $strays_file
+catch {exec python3 [file dirname [info script]]/gate.py --stage route --results $::env(RESULTS_DIR) \
+  --pending /dev/null --strays $strays_file}
+if {![file exists $strays_file]} {
+  error "eco: the gate wrote no list of codeword strays"
+}
+set channel [open $strays_file]
+set strays [split [string trim [read $channel]]]
+close $channel
+puts "eco: [llength $strays] codeword nets run across off M6"
+
 set drc_markers 0
-if {$setup_ends + $hold_ends > 0} {
+if {$setup_ends + $hold_ends + [llength $strays] > 0} {
   # cells as they stand, so that the wires of changed ones can be taken up
   set before {}
   foreach inst [$block getInsts] {
@@ -64,6 +80,9 @@ if {$setup_ends + $hold_ends > 0} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach name $strays {
+    dict set touched $name [$block findNet $name]
   }
   dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {

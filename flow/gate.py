@@ -77,6 +77,7 @@ def main():
     parser.add_argument("--results", type=Path, default=Path("build/flow"))
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--def", dest="def_file", type=Path, help="the layout, if not in the stage's folder")
+    parser.add_argument("--strays", type=Path, help="writes the codeword nets that run across off M6 to this file")
     args = parser.parse_args()
 
     found = []
@@ -171,6 +172,8 @@ def main():
               f"across off M6, and tracks change over {sum(climb.values()):.0f} um, "
               f"{max(climb.values(), default=0.0):.1f} um at most in one net")
         strays = sorted((length, name) for name, length in across.items() if length > CODEWORD_SLACK_UM)
+        if args.strays:
+            args.strays.write_text("".join(f"{name}\n" for length, name in strays))
         if strays:
             found.append(("codeword", f"{len(strays)} codeword nets run across off M6 between the columns "
                                       f"for over {CODEWORD_SLACK_UM} um, up to {strays[-1][0]:.1f} um "
