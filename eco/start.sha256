@@ -1,1 +1,1 @@
-e80797fe14e8a56f9f3032252566f7395a32f1a1ba782f8c364633bcead14417  smd_slice.def
+d274b8eaf16c9146f6035aa3c268eb820e5be342509b4b5d5b8dff6f81a5507a  smd_slice.def
