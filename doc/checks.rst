@@ -135,7 +135,7 @@ setup and hold                no negative slack at SS or FF in the flow's own ti
                               half runs across on any layer but M6 for more than 1 um
 ============================= ==============================================================
 
-The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 158 ps at SS in the sign-off extraction of run 11. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails.
+The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 158 ps at SS in the sign-off extraction of run 11. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails. With ``--strays FILE`` the gate also writes the names of the halves that break the rule, and the ECO stage routes those halves again on their own before the gate judges its layout (the first build of release 1.4 had one, 1.008 um off M6 in an engine channel; routed again, it kept to M6).
 
 The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.
 

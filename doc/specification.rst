@@ -184,6 +184,8 @@ The codeword bus enters on M6 at the west edge within the SRAM row's height. Sta
 
 Each bit has one M6 track of its own, and its west and east pins lie on that track, so that slices placed side by side join pin to pin. The pins run in bit order from the bottom of the row, ``pass_*_data[0]`` lowest and ``pass_*_valid`` on top. A track is taken only if no M6 shape of the grid comes within spacing of it anywhere along the row. Those shapes are the M6 straps and the M6 landings of the M5 to M8 via stacks, which stand wherever an M5 strap crosses an M8 strap, every 2.16 um along x over the SRAMs. The landings are 0.52 um tall and those of the two nets stand 5.4 um apart in y. For one net the landings of the core grid and of the SRAM grids are offset by 0.18 um, so each period of 10.8 um holds a blocked band of about 0.7 um, one of about 0.52 um and two M6 straps, each with its spacing on both sides. The floorplan script counts the clear tracks from the grid's own shapes: of the row's 1,311 M6 tracks 1,048 are clear, and the 513 bits take every second or third of them, evenly spread, so every bit has a free track or a grid shape on each side. The other clear tracks are left to the nets that cross the row. Each bit's bus driver, repeater and stage 2 register are placed and fixed in the cell row that holds its track before the clock tree and the hold buffers fill the columns, so every half climbs straight from its pin onto its track. The scan flip-flops have only an inverted output, so each bit passes three inversions on its way through: stage 1, the INVx4 and stage 2. An INVx1 after stage 2 restores the polarity ahead of the east port buffer, and both go to the bit's row as well.
 
+The router can still take a half off its track through an engine channel on M4 and M5. The ECO stage asks the flow's gate for every half that runs across off M6 between the columns for more than 1 um, and routes those halves again on their own. In release 1.4 one half had taken 1.008 um of M4 in channel 2 beside the new M5 pairs, and alone it kept to M6.
+
 The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay, and the worst slew at SS is 158 ps with the INVx4 and BUFx4 on the extracted layout of run 11 (131 ps with release 1.1's INVx8 and BUFx6f).
 
 RTL freeze

@@ -87,4 +87,10 @@ The VSS peak moved to the north band (116.5, 153.4 um), where M5 still carries t
 
 A reviewer with no part in the change read it (smd_slice design review, rows G1 to G4). The A/B build put the setup loss on placement: 10.7 ps with the old grid and 2.9 ps with the new in the flow's timing on the same RTL. The metal-only ECO stage was run twice on layout 14b with scratch changes that were not kept: a spare flip-flop on cluster 44 joined chain 8 (787 to 788) at a link 1.5 um away, and ``spare_09_sdfh`` in the east stopped the stage, whose nearest link on a chain of 787 flip-flops was 102.5 um away.
 
+The first release build of this layout (commit ``c172d0f``) passed sign-off at the release bar and every own check, but CI's flow gate failed::
+
+    gate: FAIL     smd_slice-flow-codeword: 1 codeword nets run across off M6 between the columns for over 1.0 um, up to 1.0 um (_042804_)
+
+The router had taken one codeword half from the middle repeater to stage 2 off its track in engine channel 2, on M4 under the new M5 pairs, for 0.384 and 0.624 um (1.008 um in all). Routed again alone on the routed layout, it kept to M6 with no DRC marker. The eco stage now asks the gate for such halves (``flow/gate.py --strays``) and routes them again with its other touched nets; on layout 14b it took one, and the gate passed (65.4 um off M6 in all, none over 1.0 um in one net). That layout, with one net changed, is run 15's; its timing models moved by at most 0.01 ps.
+
 Not run: a placement of the channel pairs that minimizes the longest rail run, and a grid check that counts each channel strap's via stacks (review rows G2 and G3).

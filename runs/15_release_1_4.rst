@@ -1,20 +1,20 @@
 Run 15: release 1.4
 ===================
 
-Run 15 is a clean clone of commit ``c172d0f`` built into an empty folder with ``make signoff``: the layout from rtl/ to GDS, the views, then the sign-off command with signoff/smd_slice.toml at the release bar (``--release``), the own checks, the views readback and the power window check. The whole target took 1,873 s and ended with 0::
+Run 15 is a clean clone of commit ``e784e58`` built into an empty folder with ``make signoff``: the layout from rtl/ to GDS, the views, then the sign-off command with signoff/smd_slice.toml at the release bar (``--release``), the own checks, the views readback and the power window check. The whole target took 1,722 s and ended with 0::
 
     PASS  lock         3 of 3 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
     PASS  rebuilt      5 of 5 items passed, 9 s
     PASS  power        3 of 3 items passed, 490 s
             note: activity is counted from 3943.1 to 6758.54 ns of the run's 6823.77
-    PASS  ir           2 of 2 items passed, 607 s
+    PASS  ir           2 of 2 items passed, 540 s
     PASS  goals        5 of 5 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
     figures: ... power_mw=114.97 period_ns=0.709 setup_slack_ns=0.01014 hold_slack_ns=0.006459 ...
     SIGNOFF PASS smd_slice: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``lock`` held the new limits, whose power goal is ``power_full_rate_mw`` (68.08 mW against at most 72.0), and the locked testbench of release 1.3. ``rebuilt`` held the built LEF abstract equal to views/smd_slice.lef, release 1.1's file, and the four timing models to those committed from run 14. ``record`` compared the figures with runs/signoff.csv, which ``make record`` wrote on run 14's layout. Every own check passed: floorplan, scan (12,604 flip-flops in 16 chains of 787 to 788, four inverting), scan shift, the four-state reset checks on the RTL and the synthesized netlist, SLVT (17.1%), recursion (17.6 ps), the views readback (every figure within 0.44 ps, margins -0.18 to 0.79 ps) and the power window. The final DEF equals run 14's byte for byte, and its sha256 is the one in eco/start.sha256.
+``lock`` held the new limits, whose power goal is ``power_full_rate_mw`` (68.08 mW against at most 72.0), and the locked testbench of release 1.3. ``rebuilt`` held the built LEF abstract equal to views/smd_slice.lef, release 1.1's file, and the four timing models to those committed from the working checkout's build of this layout. ``record`` compared the figures with runs/signoff.csv, which ``make record`` wrote on run 14's layout. Every own check passed: floorplan, scan (12,604 flip-flops in 16 chains of 787 to 788, four inverting), scan shift, the four-state reset checks on the RTL and the synthesized netlist, SLVT (17.1%), recursion (17.6 ps), the views readback (every figure within 0.44 ps, margins -0.18 to 0.79 ps) and the power window. The final DEF equals that of the working checkout's build of the same commit byte for byte, and its sha256 is the one in eco/start.sha256. It is run 14's second layout with one codeword half routed again by the eco stage (runs/14_full_rate_grid.rst). A first release build, of commit ``c172d0f`` before that change, had also passed at the release bar and every own check (1,873 s), and CI's flow gate failed on that half. A clean clone of ``e784e58`` passed ``.ci/run`` with an empty HOME ("9 passed, 0 failed", 380 s).
 
 Power and drop over the whole workload run come from ``signoff run signoff/smd_slice_whole_run.toml --only power,ir`` on run 14's build of the same layout (59.41 mW, VDD 1.45%, VSS 1.30%), since the release configuration judges the full-rate window alone.
 
@@ -49,7 +49,7 @@ clock slew (TT)                          51.6 ps            32.3 ps
 register skew (SS)                       56.5 ps            37.9 ps
 port registers from the mean             20.85 ps           17.67 ps
 SLVT share of logic cells                19.2%              17.1%
-wire length, signal                      593,198 um         595,384 um
+wire length, signal                      593,198 um         595,385 um
 placed cells (sign-off)                  59,161             58,568
 standard-cell area                       9,382 um2          9,297 um2
 ======================================== ================== ==================
