@@ -1,7 +1,7 @@
 smd_slice specification
 =======================
 
-smd_slice is one of the 24 slices of a 130 GBd dual-polarization coherent DSP. On transmit it maps the FEC's data bits onto 4D symbols with shell-mapped probabilistic shaping. On receive it demaps equalized samples to max-log LLRs for the FEC, and rebuilds the data bits from the FEC's decoded labels. Each direction carries four 4D symbols per cycle, which is one 16-symbol shell frame every four cycles, at 1.41 GHz (709 ps). The block is a flat hard macro on ASAP7 with 16 SRAM macros. The ports, frame layouts, arithmetic, configuration packets and reset behaviour are given in the smd_slice interface document, which this specification does not repeat.
+smd_slice is one of the 24 slices of a 130 GBd dual-polarization coherent DSP. On transmit it maps the FEC's data bits onto 4D symbols with shell-mapped probabilistic shaping. On receive it demaps equalized samples to max-log LLRs for the FEC, and rebuilds the data bits from the FEC's decoded labels. Each direction carries four 4D symbols per cycle, which is one 16-symbol shell frame every four cycles, at 1.41 GHz (709 ps). A faster grade of the same layout runs at 1.5 GHz (666 ps), so that 24 slices carry 138 GBd with the same framing (section Speed grades). The block is a flat hard macro on ASAP7 with 16 SRAM macros. The ports, frame layouts, arithmetic, configuration packets and reset behaviour are given in the smd_slice interface document, which this specification does not repeat.
 
 The block also carries the neighboring FEC slice's 512-bit codeword bus and its valid from the west edge to the east edge, through two register stages on the block's clock.
 
@@ -67,11 +67,25 @@ A first beat that arrives while beat 1, 2 or 3 is due discards the open frame. I
 Shell recursion
 ^^^^^^^^^^^^^^^
 
-Each engine owns a 256x128 count table and runs two contexts on alternate cycles: context A decides on even cycles and context B on odd cycles. A decision reads the word that the context's previous decision requested, compares the 27-bit remaining index against ``C0``, ``C1`` and ``C2``, selects the ring and the reduced index, and issues the read of ``T[p + 1][w - r]``. The read data is registered in the cycle after the read. One decision therefore takes two cycles, and a frame's 16 decisions take 31 cycles from the first to the last.
+Each engine owns a 256x128 count table and runs two contexts on alternate cycles: context A decides on even cycles and context B on odd cycles. A decision takes two cycles. In the read cycle the word ``T[p][w]`` that the context's previous decision requested leaves the table, and the three 27-bit differences between the context's remaining index and ``C0``, ``C1`` and ``C2`` are formed from it and registered, together with the index itself and a flag for each field whose upper six bits are zero. In the decision cycle the registered borrows and flags give the ring ``r``, the select takes the reduced index (the index itself for ring 0), and the read of ``T[p + 1][w - r]`` is issued. One decision therefore takes two cycles, and a frame's 16 decisions take 31 cycles from the first to the last.
 
-The first decision of a frame uses the engine's root word, a register copy of ``T[0][14]``. Each engine reads that word again after reset and after every count-table write, and no frame is dispatched until every engine has it registered (design review L1). ``fec_tx_ready`` itself follows only the store's space, so frames can still be buffered meanwhile.
+The index is known when the read is issued, because the decision that issues it writes the context's index register in the same cycle. The subtraction therefore sits in the read cycle behind the SRAM's clock-to-output time, and the decision cycle keeps only the ring select, the next address and the context registers.
 
-The recursion path runs from the read register through three parallel 27-bit subtractions, the ring select, the next address and the context registers, into the SRAM address pins, in one cycle. It is the block's critical path. The specification requires 15 ps of setup slack on it after routing, so that late ECOs have room.
+The first decision of a frame uses the engine's root word, a register copy of ``T[0][14]``, and has no read in flight. Its differences are formed in the dispatch cycle from the frame's shell index, which comes from the registered beat 0 (the port's beat register or the frame's store entry), and the root word, and are registered in the same operand registers, so the first decision still comes at the context's next slot. A frame dispatched in its own context's slot, which decides one cycle later, and a replacement frame after a discarded one take the same path. Each engine reads the root word again after reset and after every count-table write, and no frame is dispatched until every engine has it registered (design review L1). ``fec_tx_ready`` itself follows only the store's space, so frames can still be buffered meanwhile.
+
+The recursion has three paths, each of one cycle:
+
+========================== ======================================================================
+path                       from, through, to
+========================== ======================================================================
+read half                  table clock pin, ``rd_out``, three 27-bit subtractions, operand registers
+decision half              operand registers, ring select, next weight and address, into the table's address,
+                           enable and clock gate, and the context registers and their clock gates
+dispatch path              beat 0 registers and store entries of tx_frame_in, and the root word, through the
+                           subtractions into the operand registers
+========================== ======================================================================
+
+The specification requires 15 ps of setup slack on each of them after routing, at the clock of each grade, so that late ECOs have room.
 
 Fixed release
 ^^^^^^^^^^^^^
@@ -109,11 +123,16 @@ Receive
 Demapper
 ^^^^^^^^
 
-Each demap_lane takes one symbol per cycle through seven register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, two stages of minimum trees (eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
+Each demap_lane takes one symbol per cycle through eight register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, three stages of minimum trees (one level of two-way minima each, ending with eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. Release 2.0 split the first minimum stage, which held two levels of 16-bit compares, into two for the 666 ps grade, so the receive latency grew by one cycle (section Receive latency). The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
 
 The last stage saturates the shifted difference to -31 to +31, and a label bit that both levels share takes +31 for 0 and -31 for 1. No LLR is -32, so each one reads as a sign and a five-bit magnitude (interface document, section Demapping).
 
 Metric widths follow from the level spacing. The second level is at most 88 LSB from the sample (sample -128, second level -40), so a squared distance is at most 7,744 and a candidate's four distances at most 30,976. With a 12-bit prior the metric fits in 16 bits, and the LLR difference in 17 signed bits.
+
+Receive latency
+^^^^^^^^^^^^^^^
+
+A sample beat taken on ``dsp_sample`` in cycle ``t`` is registered at the end of cycle ``t``, is taken into the lane's first stage at the end of cycle ``t + 1``, once the port's handshake is registered, passes the eight stages by the end of cycle ``t + 8``, and enters llr_out's skid at the end of cycle ``t + 9``. Its LLR beat is offered on ``fec_llr`` from cycle ``t + 10``, so with ``fec_llr_ready`` high the receive latency is 10 cycles from handshake to handshake (9 cycles up to release 1.4). A stall holds every stage, so backpressure adds its own cycles and never drops or reorders a beat.
 
 Inverse mapping
 ^^^^^^^^^^^^^^^
@@ -133,7 +152,7 @@ Reset
 Scan and test
 -------------
 
-The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the unused spare flip-flops are outside the chains. Mode ``func`` times ``clk`` at 709 ps with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
+The block has full scan in 16 chains balanced within one flip-flop. Every clock gate's test enable is ``scan_enable``, so shift reaches every flip-flop. The SRAMs and the unused spare flip-flops are outside the chains. Mode ``func`` times ``clk`` at the grade's period (709 or 666 ps) with ``scan_enable`` low. Mode ``shift`` times it at 10 ns with ``scan_enable`` high.
 
 The place stage stitches the chains by location after a first global placement, so that placement and repair see a complete netlist. Once the clock tree stands, the clock tree stage stitches them again in the order of the tree. The flip-flops are taken leaf by leaf, depth first, with the nearest leaf or flip-flop next, and the order is cut into 16 equal chains that keep their ports and port buffers. A link between two flip-flops on one leaf buffer shares the whole clock path, so it meets hold at FF without a delay cell. A link between leaves sees the 5% early and late derates on the clock paths below their common buffer, and most such links need one or two delay cells.
 
@@ -158,18 +177,27 @@ The sign-off command's clocks check on the same layout found a skew of 57 ps and
 Timing budget
 -------------
 
-================================================ ==========================================
-path                                             budget
-================================================ ==========================================
-period at SS, 0.63 V, 100 C                      709 ps, setup uncertainty 21 ps, hold 8 ps
+The port budgets are fixed in picoseconds at both grades, because the neighbours' clock-to-output delays and wires do not shrink with the clock. The time left inside the block is the period less the budget and the setup uncertainty.
+
+================================================ ================ ================
+path                                             709 ps (1.41 GHz) 666 ps (1.5 GHz)
+================================================ ================ ================
+setup uncertainty, hold uncertainty              21 ps, 8 ps       21 ps, 8 ps
 derates                                          5% on cells and nets, 10% on SRAM instances
-SRAM clock to ``rd_out`` (typical view, +10%)    240 ps
-north port to or from its register               709 - 285 - 21 = 403 ps
-south port to or from its register               709 - 320 - 21 = 368 ps
-pass-through port to or from its stage           709 - 390 - 21 = 298 ps
-================================================ ==========================================
+SRAM clock to ``rd_out`` (typical view, +10%)    240 ps            240 ps
+north port (285 ps) to or from its register      403 ps            360 ps
+south port (320 ps) to or from its register      368 ps            325 ps
+pass-through port (390 ps) to or from its stage  298 ps            255 ps
+================================================ ================ ================
 
 The SRAM figures rest on the kit's typical-only SRAM views and are estimates. No timing exception is planned.
+
+Speed grades
+------------
+
+The block has one RTL and one layout, closed at 666 ps and signed off at both grades. The sign-off configuration of the specification's grade times it at 709 ps against the specification's limits, and that of the 1.5 GHz grade at 666 ps against the grade's limits, which keep every other limit and goal. Each configuration reads the constraints of each mode with its own period (``PERIOD_PS``), runs the testbench with its own clock, and judges power and drop over the workload's sustained traffic at that clock. The ports, outline, pin order and LEF abstract are those of release 1.4, so either grade drops into the same top.
+
+At the faster grade the SRAMs' full-rate power scales with the clock (15.2 mW at 1.41 GHz, 16.18 mW at 1.5 GHz), and so does the power bound (72.0 and 76.6 mW), which keeps the bound on the energy per symbol. Scan shift stays at 100 MHz.
 
 Floorplan
 ---------
