@@ -276,3 +276,63 @@ Release 1.4 judges power and drop at full rate and adds two M5 pairs to each eng
      - Recorded in runs/14_full_rate_grid.rst. Sign-off judges both with extracted parasitics.
      - Sign-off of run 15: setup +10.1 ps at SS. The recursion's own check gives 17.6 ps and the recursion report 20.1 ps, both at least 15 ps.
 
+
+Speed grade
+-----------
+
+Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, section Speed grades). The plan of the grade and its limits were read before they were fixed (F1 to F5). The architecture change that follows from it, the subtractions of the shell recursion moved into the read cycle and a further stage in the demap lanes, was then read against the requirements, the changed specification and interface, and the RTL of release 1.4 by a reviewer who had no part in it, by reading alone (V1 to V4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Port budgets as shares of the period give 268, 300 and 366 ps outside at 666 ps, so a north path closed inside to 377 ps arrives at 285 + 377 + 21 = 683 ps against the FEC's stated 285 ps.
+     - high
+     - The grade keeps the budgets in picoseconds (285, 320 and 390 ps), which leaves 360, 325 and 255 ps inside.
+     - Sign-off's port budgets and slack in the grade's configuration.
+   * - F2
+     - A frame's first decision uses the root word, read long before the frame, so with the subtractions ahead of the read register position 0 keeps subtraction, select and address in one cycle (-25 ps), or takes a cycle and breaks the transmit latency of 36 cycles.
+     - high
+     - Position 0's differences are formed in the dispatch cycle from the registered beat 0 and the root word (with V1 for a frame dispatched in its own slot).
+     - The locked testbench's exact transmit latency in every run, a replacement frame after a misplaced first beat (``errors``), and the recursion check on the dispatch path.
+   * - F3
+     - The recursion check starts at the operand registers, and after the change the subtractions lie between the table and those registers, outside it.
+     - medium
+     - The check and the recursion report time the read half, the decision half and the dispatch path.
+     - The recursion check by path, engine and context at each grade, seen failing on an end point group that matches nothing.
+   * - F4
+     - A new layout takes away release 1.4's ECO start, and the LLRs may come one cycle later.
+     - medium
+     - Release 2.0's DEF becomes the ECO start; the interface document and the integration notes give the receive latency.
+     - The metal-only stage run once on release 2.0's DEF with a scratch change, and the receive latency measured in simulation.
+   * - F5
+     - The cell ceiling of 160,000 cannot fail on a design of about 47,000 synthesized cells.
+     - low
+     - None: the ceiling is twice the specification's estimate, as in the limits of 1.41 GHz.
+     - The cell counts of each run record.
+   * - V1
+     - A frame dispatched in its own context's slot has no free operand registers in its dispatch cycle: in sustained traffic engine 0's context B frame is dispatched at t + 17, when context A's read of ``T[8][w]`` fills them for A's decision at t + 18. Either A's ring or B's first decision would be wrong, for every second frame of each engine.
+     - high
+     - Such a frame forms its differences one cycle later, in its context's read cycle, from the context's index register and the root word, which the read cycle takes in place of ``rd_out`` at position 0. The select comes from registered state, not from the dispatch request.
+     - The workload run, bit-exact, with about 500 such frames while the other context is busy, and the ``errors`` run's replacement frames.
+   * - V2
+     - Three paths of the recursion escape the three groups as first written: the context index registers through the subtractions into the operand registers, the dispatch handshake from the engine's state through tx_frame_in's dispatch request into the operand registers' clock gate (engine 3 sits about 150 um from tx_frame_in), and the operand registers' clock gates in the read half and the dispatch path.
+     - medium
+     - The read half also starts at the context index registers and the root word, the dispatch path also at tx_frame_in's dispatch registers and the engine's state, and both end at the operand registers and their clock-gate enables.
+     - The recursion check and the recursion report by path at both grades.
+   * - V3
+     - The Units table still named a seven-stage demapper, the Power section gave one power window, the Metal-only ECO section named release 1.4's DEF as the start, and the waiting last decision's second read of ``T[15][w]`` was no longer described.
+     - low
+     - The specification was brought up to date in those places.
+     - Reading of the specification; the power window check on both configurations.
+   * - V4
+     - The constraints take the period from ``PERIOD_PS``, which only sign-off set, while the flow, the own checks and the views read the same file.
+     - low
+     - The Makefile sets ``PERIOD_PS`` to 666 for the flow and gives each own check and view its grade's period.
+     - ``make`` from a clean checkout in CI, and the own checks at both grades.

@@ -22,7 +22,7 @@ label_in       1      label beats, frame assembly, dispatch
 inverse_lane   4      inverse codebook read                                  fakeram7_256x32
 inverse_engine 4      shell index rebuild, weight and index checks           fakeram_256x128
 rx_bits_out    1      frame order and output
-demap_lane     4      seven-stage demapper
+demap_lane     4      eight-stage demapper
 llr_out        1      output skid and stall
 pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
@@ -71,21 +71,28 @@ Each engine owns a 256x128 count table and runs two contexts on alternate cycles
 
 The index is known when the read is issued, because the decision that issues it writes the context's index register in the same cycle. The subtraction therefore sits in the read cycle behind the SRAM's clock-to-output time, and the decision cycle keeps only the ring select, the next address and the context registers.
 
-The first decision of a frame uses the engine's root word, a register copy of ``T[0][14]``, and has no read in flight. Its differences are formed in the dispatch cycle from the frame's shell index, which comes from the registered beat 0 (the port's beat register or the frame's store entry), and the root word, and are registered in the same operand registers, so the first decision still comes at the context's next slot. A frame dispatched in its own context's slot, which decides one cycle later, and a replacement frame after a discarded one take the same path. Each engine reads the root word again after reset and after every count-table write, and no frame is dispatched until every engine has it registered (design review L1). ``fec_tx_ready`` itself follows only the store's space, so frames can still be buffered meanwhile.
+The first decision of a frame uses the engine's root word, a register copy of ``T[0][14]``, and has no read in flight. When the frame is dispatched in the cycle before its context's slot, its differences are formed in that dispatch cycle from the frame's shell index, which comes from the registered beat 0 (the port's beat register or the frame's store entry), and the root word, and are registered in the operand registers, so the first decision comes at the context's next slot. A frame dispatched in its own context's slot cannot use the operand registers in its dispatch cycle, since the other context's read fills them then. Its context loads the shell index at dispatch, and in the next cycle, the context's read cycle, the differences are formed from the context's index register and the root word, which the read cycle takes in place of ``rd_out`` whenever the context is at position 0. Its first decision therefore comes one cycle later, as before. A replacement frame after a discarded one takes whichever of the two paths its dispatch cycle gives. The choice between the root word and ``rd_out`` is made from registered state, never from the dispatch request, so the wide select does not wait for the dispatch decision (design review V1). Each engine reads the root word again after reset and after every count-table write, and no frame is dispatched until every engine has it registered (design review L1). ``fec_tx_ready`` itself follows only the store's space, so frames can still be buffered meanwhile.
 
 The recursion has three paths, each of one cycle:
 
 ========================== ======================================================================
 path                       from, through, to
 ========================== ======================================================================
-read half                  table clock pin, ``rd_out``, three 27-bit subtractions, operand registers
+read half                  table clock pin (``rd_out``), the context index registers and the root word,
+                           through the three 27-bit subtractions, into the operand registers and their
+                           clock gates
 decision half              operand registers, ring select, next weight and address, into the table's address,
                            enable and clock gate, and the context registers and their clock gates
-dispatch path              beat 0 registers and store entries of tx_frame_in, and the root word, through the
-                           subtractions into the operand registers
+dispatch path              tx_frame_in's registers (beat 0, store entries, dispatch state) and the engine's
+                           own state, through the dispatch request and the subtractions, into the operand
+                           registers and their clock gates
 ========================== ======================================================================
 
 The specification requires 15 ps of setup slack on each of them after routing, at the clock of each grade, so that late ECOs have room.
+
+A last decision that waits for its result register (section Fixed release) issues the read of ``T[15][w]`` again, because the other context's read overwrites the operand registers in between, and the read cycle forms the differences again from the word read anew.
+
+The dispatch path is the longest of the three in wire: tx_frame_in sits at the west end of the north band and engine 3's channel about 150 um east of it. At SS it takes about 65 ps from the clock to the register's output, 100 to 150 ps for the bypass or store select, 70 to 100 ps of wire, about 300 ps for the 27-bit subtraction and 50 ps for the select and setup, so 580 to 660 ps against the 630 ps that the 666 ps grade leaves after uncertainty and the recursion's 15 ps. The path therefore has little margin at 666 ps, and the recursion check times it in every engine.
 
 Fixed release
 ^^^^^^^^^^^^^
