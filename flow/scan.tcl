@@ -148,11 +148,15 @@ proc scan_stitch_by_leaves {chains} {
     }
   }
 
-  set lengths {}
+  # A spare flip-flop joins only a chain of the shortest length, within its
+  # reach, so the short chains are chosen to lie near every spare.
+  set lengths [scan_chain_lengths $flops $chains]
+
+  set lengths_made {}
   set released {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $chains}]
+    set end [expr {$start + [lindex $lengths $chain]}]
     set members [lrange $flops $start [expr {$end - 1}]]
 
     # the first flop's scan input net, behind the port and its buffers
@@ -177,9 +181,10 @@ proc scan_stitch_by_leaves {chains} {
     $object disconnect
     $object connect $previous
 
-    lappend lengths [llength $members]
+    lappend lengths_made [llength $members]
     set start $end
   }
+  set lengths $lengths_made
 
   # nets that the old links leave without loads, and the buffers behind them
   set removed 0
@@ -213,6 +218,124 @@ proc scan_stitch_by_leaves {chains} {
   }
   puts "scan: $total flops in $chains chains of $shortest to $longest, in the order of the clock tree;\
     $removed buffers of old links removed"
+}
+
+# Chain lengths in flops. With N = q * chains + r flops, r chains take q + 1
+# and the rest q. The short ones are those that leave no spare flip-flop
+# farther than ::scan_spare_reach_um from a flop of a short chain, and of
+# those the nearest for the farthest spare.
+set ::scan_spare_reach_um 25.0
+
+proc scan_chain_lengths {flops chains} {
+  set total [llength $flops]
+  set short [expr {$total / $chains}]
+  set long_count [expr {$total % $chains}]
+  set short_count [expr {$chains - $long_count}]
+  if {$long_count == 0} {
+    return [lrepeat $chains $short]
+  }
+
+  # distance from each spare flop to the nearest flop of each chain, cut evenly
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set spares {}
+  foreach inst [$block getInsts] {
+    set pin [$inst findITerm CLK]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [$pin getNet] ne "NULL"} {
+      set net [$pin getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+          lappend spares $inst
+          break
+        }
+      }
+    }
+  }
+  if {[llength $spares] == 0} {
+    return [scan_even_lengths $total $chains]
+  }
+  set reach [expr {$::scan_spare_reach_um * $dbu}]
+  set near {}
+  foreach spare $spares {
+    lassign [scan_center $spare] sx sy
+    set row {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $total / $chains}]
+      set last [expr {($chain + 1) * $total / $chains - 1}]
+      set best ""
+      foreach inst [lrange $flops $first $last] {
+        lassign [scan_center $inst] x y
+        set distance [expr {hypot($x - $sx, $y - $sy)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
+      }
+      lappend row $best
+    }
+    lappend near $row
+  }
+
+  # every set of short chains, in order of their first chain
+  set chosen ""
+  set chosen_misses 0
+  set chosen_worst 0
+  set all {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend all $chain
+  }
+  foreach set [scan_combinations $all $short_count] {
+    set misses 0
+    set worst 0
+    foreach row $near {
+      set distance [tcl::mathfunc::min {*}[lmap chain $set {lindex $row $chain}]]
+      if {$distance > $reach} {
+        incr misses
+      }
+      set worst [expr {max($worst, $distance)}]
+    }
+    if {$chosen eq "" || $misses < $chosen_misses || ($misses == $chosen_misses && $worst < $chosen_worst)} {
+      set chosen $set
+      set chosen_misses $misses
+      set chosen_worst $worst
+    }
+  }
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend lengths [expr {$chain in $chosen ? $short : $short + 1}]
+  }
+  puts [format "scan: short chains %s of %d flops; farthest spare flop %.1f um from one of them, %d beyond %.0f um" \
+    [join $chosen ", "] $short [expr {$chosen_worst / $dbu}] $chosen_misses \
+    $::scan_spare_reach_um]
+  if {$chosen_misses} {
+    error "scan: $chosen_misses spare flip-flops have no flop of a short chain within $::scan_spare_reach_um um"
+  }
+  return $lengths
+}
+
+proc scan_even_lengths {total chains} {
+  set lengths {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend lengths [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+  }
+  return $lengths
+}
+
+proc scan_combinations {items count} {
+  if {$count == 0} {
+    return [list {}]
+  }
+  set result {}
+  for {set i 0} {$i <= [llength $items] - $count} {incr i} {
+    foreach rest [scan_combinations [lrange $items [expr {$i + 1}] end] [expr {$count - 1}]] {
+      lappend result [list [lindex $items $i] {*}$rest]
+    }
+  }
+  return $result
+}
+
+proc scan_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
 
 # depth first through the clock network; at each net the flop or subtree
