@@ -33,6 +33,7 @@ module shell_engine (
   logic [1:0][3:0]   context_position;
   logic [1:0]        context_late;
   logic [1:0]        context_busy;
+  logic [1:0]        context_started;
 
   logic [1:0]        result_valid;
   logic [1:0]        result_hold;
@@ -43,7 +44,7 @@ module shell_engine (
   logic [3:0]        operand_position;
   logic              operand_late;
   logic              operand_busy;
-  logic [2:0][25:0]  operand_count;
+  logic [2:0][26:0]  operand_difference;
   logic [2:0]        operand_fits;
 
   logic [2:0][25:0]  root_count;
@@ -55,7 +56,6 @@ module shell_engine (
   logic [127:0]      read_data;
   logic [2:0][25:0]  read_count;
   logic [2:0]        read_fits;
-  logic              read_issued;
 
   // slot phase, context A decides on even cycles
   always_ff @(posedge clk) begin
@@ -68,8 +68,7 @@ module shell_engine (
   assign in_slot = phase ? 2'b10 : 2'b01;
   assign next_slot = !phase;
 
-  // decision: three compares against the remaining index
-  logic [2:0][26:0]  difference;
+  // decision from the registered differences
   logic [2:0]        at_most;
   logic [1:0]        ring;
   logic [25:0]       next_index;
@@ -80,10 +79,8 @@ module shell_engine (
   logic              finish;
 
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      difference[i] = {1'b0, operand_index} - {1'b0, operand_count[i]};
-      at_most[i] = operand_fits[i] & !difference[i][26];
-    end
+    for (int i = 0; i < 3; i++)
+      at_most[i] = operand_fits[i] & !operand_difference[i][26];
   end
 
   // ring is the number of fields at most the index
@@ -93,9 +90,9 @@ module shell_engine (
   always_comb begin
     case (ring)
       2'd0:    next_index = operand_index;
-      2'd1:    next_index = difference[0][25:0];
-      2'd2:    next_index = difference[1][25:0];
-      default: next_index = difference[2][25:0];
+      2'd1:    next_index = operand_difference[0][25:0];
+      2'd2:    next_index = operand_difference[1][25:0];
+      default: next_index = operand_difference[2][25:0];
     endcase
   end
 
@@ -187,6 +184,12 @@ module shell_engine (
       else if (cancel[c] | (finish & in_slot[c]))
         context_busy[c] <= 1'b0;
 
+      // busy and past its first decision
+      if (reset | dispatch[c])
+        context_started[c] <= 1'b0;
+      else if (cancel[c] | (step & in_slot[c]))
+        context_started[c] <= !cancel[c] & !last;
+
       // cancelling a finished frame drops its result
       if (reset)
         result_valid[c] <= 1'b0;
@@ -210,47 +213,13 @@ module shell_engine (
   // operands for the next slot
   logic              operand_clk;
   logic              operand_busy_next;
-  logic [3:0]        operand_position_next;
+  logic [25:0]       slot_index;
   logic              root_select;
+  logic [2:0][25:0]  count;
+  logic [2:0][26:0]  difference;
 
   assign operand_busy_next = dispatch[next_slot] | (context_busy[next_slot] & !cancel[next_slot]);
-  assign operand_position_next = dispatch[next_slot] ? 4'd0 : context_position[next_slot];
-
-  // the root word waits in the read register whenever the next slot's context
-  // is idle, so a dispatch never steers the wide select
-  assign root_select = !context_busy[next_slot] | (context_position[next_slot] == 4'd0);
-
-  clock_gate u_operand_gate (
-    .clk         (clk),
-    .enable      (dispatch[next_slot] | context_busy[next_slot]),
-    .test_enable (test_enable),
-    .gated_clk   (operand_clk)
-  );
-
-  always_ff @(posedge operand_clk) begin
-    if (dispatch[next_slot]) begin
-      operand_index <= dispatch_index;
-      operand_weight <= FULL_WEIGHT;
-      operand_late <= 1'b0;
-    end
-    else begin
-      operand_index <= context_index[next_slot];
-      operand_weight <= context_weight[next_slot];
-      operand_late <= context_late[next_slot];
-    end
-    operand_position <= operand_position_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      operand_busy <= 1'b0;
-    else
-      operand_busy <= operand_busy_next;
-  end
-
-  // read register, or the root word before a first decision
-  logic              count_clk;
-  logic              root_loaded;
+  assign slot_index = context_busy[next_slot] ? context_index[next_slot] : dispatch_index;
 
   // the index never exceeds 26 bits, since each step takes off a field no
   // larger than it, so a field keeps 26 bits and a flag that its top six are zero
@@ -261,29 +230,46 @@ module shell_engine (
     end
   end
 
-  clock_gate u_count_gate (
+  // index and root select come from registers, so the read word passes
+  // only the count select on its way to the subtractors
+  assign root_select = !context_started[next_slot];
+  assign count = root_select ? root_count : read_count;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++)
+      difference[i] = {1'b0, slot_index} - {1'b0, count[i]};
+  end
+
+  clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (read_issued | (root_select & !root_loaded)),
+    .enable      (dispatch[next_slot] | context_busy[next_slot]),
     .test_enable (test_enable),
-    .gated_clk   (count_clk)
+    .gated_clk   (operand_clk)
   );
 
-  always_ff @(posedge count_clk) begin
-    if (root_select) begin
-      operand_count <= root_count;
-      operand_fits <= root_fits;
+  // the gate opens for an idle context only when it is dispatched, so the
+  // selects use the busy flag and keep the late dispatch off the data inputs
+  always_ff @(posedge operand_clk) begin
+    operand_index <= slot_index;
+    operand_difference <= difference;
+    operand_fits <= root_select ? root_fits : read_fits;
+    if (context_busy[next_slot]) begin
+      operand_weight <= context_weight[next_slot];
+      operand_position <= context_position[next_slot];
+      operand_late <= context_late[next_slot];
     end
     else begin
-      operand_count <= read_count;
-      operand_fits <= read_fits;
+      operand_weight <= FULL_WEIGHT;
+      operand_position <= 4'd0;
+      operand_late <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset | root_capture)
-      root_loaded <= 1'b0;
-    else if (read_issued | root_select)
-      root_loaded <= root_select;
+    if (reset)
+      operand_busy <= 1'b0;
+    else
+      operand_busy <= operand_busy_next;
   end
 
   // root word T[0][14], read again after reset and count-table writes
@@ -343,13 +329,6 @@ module shell_engine (
       address = {operand_position + 4'd1, next_weight};
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      read_issued <= 1'b0;
-    else
-      read_issued <= decision_read;
-  end
-
   sram_256x128 u_table (
     .clk         (clk),
     .test_enable (test_enable),
@@ -364,5 +343,7 @@ module shell_engine (
 
   dispatch_when_free : assert property (@(posedge clk) (reset !== 1'b0) || (!(|(dispatch & ~available))));
   root_read_alone : assert property (@(posedge clk) (reset !== 1'b0) || (!(root_issue & decision_read)));
+  root_before_first : assert property (@(posedge clk) (reset !== 1'b0) || (root_select == (!context_busy[next_slot] | (context_position[next_slot] == 4'd0))));
+  read_before_decision : assert property (@(posedge clk) (reset !== 1'b0) || (!(operand_busy_next & !root_select & !$past(decision_read))));
 
 endmodule
