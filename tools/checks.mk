@@ -31,7 +31,7 @@ CHECK_SIM_RUN = $(CHECK_SIM) sim -nospecify --threads 4
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECKS := check-floorplan check-scan check-scan-shift check-xreset check-slvt check-recursion
 
-.PHONY: check-all $(CHECKS) check-xreset-run
+.PHONY: check-all $(CHECKS) check-xreset-run check-recursion-grade
 
 CHECK_LINES := ^FAIL|^ERROR|^Error|error:|check: (PASS|FAIL)
 
@@ -86,5 +86,11 @@ check-xreset-run:
 check-slvt:
 	$(call check_log,slvt,$(CHECK_LAYOUT) checks/slvt_share.tcl)
 
+# at each grade's period
 check-recursion:
-	$(call check_log,recursion,$(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) $(CHECK_LAYOUT) checks/recursion_slack.tcl)
+	@status=0; for grade in $(GRADES); do $(CHECK_MAKE) check-recursion-grade CHECK_GRADE=$$grade || status=1; done; \
+	exit $$status
+
+check-recursion-grade:
+	$(call check_log,recursion_$(CHECK_GRADE),PERIOD_PS=$(GRADE_PERIOD_$(CHECK_GRADE)) \
+	  $(if $(CHECK_SPEF),CHECK_SPEF=$(CHECK_SPEF)) $(CHECK_LAYOUT) checks/recursion_slack.tcl)
