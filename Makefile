@@ -14,6 +14,13 @@ export RESULTS_DIR := $(FLOW_DIR)
 export REPORTS_DIR := $(FLOW_DIR)/reports
 export SDC_FILE := constraints/func.sdc
 
+# The layout is closed at 666 ps and signed off at two grades, each named after
+# its sign-off configuration. What depends on the period runs at both.
+export PERIOD_PS ?= 666
+GRADES := smd_slice smd_slice_1g5
+GRADE_PERIOD_smd_slice := 709
+GRADE_PERIOD_smd_slice_1g5 := 666
+
 LOG_DIR := $(FLOW_DIR)/logs
 STAMP_DIR := $(FLOW_DIR)/stamps
 
@@ -49,12 +56,12 @@ METAL_ECO_INPUTS := $(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def 
   flow/final_reports.tcl flow/views_recursion.tcl $(METAL_ECO_CHANGE)
 GDS_INPUTS := $(FLOW_DIR)/eco/smd_slice.def flow/gds.py
 
-# The stamp also holds the hash of the stage's recipe, as make expands it, so
-# that a changed rule or tool variable runs the stage again.
+# The stamp also holds the hash of the stage's recipe, as make expands it, and
+# the period, so that a changed rule, tool variable or period runs the stage again.
 define stamp
 	$(shell mkdir -p $(@D))
 	$(file >$@.recipe,$(recipe_$(notdir $@)))
-	@{ sha256sum $(filter-out FORCE,$^) $@.recipe; $(TOOL_VERSIONS); } > $@.new 2>&1
+	@{ sha256sum $(filter-out FORCE,$^) $@.recipe; echo "PERIOD_PS $(PERIOD_PS)"; $(TOOL_VERSIONS); } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -145,49 +152,64 @@ clean:
 
 FORCE:
 
-# continuous integration: the function, the layout through placement and
-# routing, its checks and the routed netlist's equivalence
+# continuous integration: the function at both grades, the layout through
+# placement and routing, its checks and the routed netlist's equivalence
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/smd_slice.toml
 SIGNOFF_VARS = -D flow=$(FLOW_DIR)
 CI_DIR := build/ci
 CI_LAYOUT_DEF ?= $(FLOW_DIR)/place/smd_slice.def
-CI_STEPS := ci-function ci-power-window place ci-early check-floorplan check-scan gds flow-gate equivalence
+CI_STEPS := ci-function ci-function-1g5 ci-power-window place ci-early ci-early-1g5 check-floorplan check-scan gds \
+  flow-gate equivalence
 
-.PHONY: ci ci-function ci-early ci-power-window check-power-window
+.PHONY: ci ci-function ci-function-1g5 ci-early ci-early-1g5 ci-power-window check-power-window
 
 ci:
 	@sh checks/run_steps.sh $(CI_STEPS)
 
+# coverage and mutants do not depend on the bench's clock, and run at one grade
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF) run signoff/smd_slice.toml $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_DIR)/function/smd_slice
+
+ci-function-1g5:
+	$(SIGNOFF) run signoff/smd_slice_1g5.toml $(SIGNOFF_VARS) --only lock,design,bench --out $(CI_DIR)/function/smd_slice_1g5
 
 ci-power-window:
-	@$(MAKE) --no-print-directory check-power-window POWER_WINDOW_LOG=$(CI_DIR)/function/bench/run.test=workload.log
+	@$(MAKE) --no-print-directory check-power-window POWER_WINDOW_DIR=$(CI_DIR)/function
 
-# the sign-off power window against the sustained traffic of the workload run
-POWER_WINDOW_LOG ?= build/signoff/smd_slice/bench/run.test=workload.log
+# each grade's power window against the sustained traffic of its own workload run
+POWER_WINDOW_DIR ?= build/signoff
 
 check-power-window:
-	$(call check_log,power_window,python3 checks/power_window.py --log '$(POWER_WINDOW_LOG)' --config $(SIGNOFF_CONFIG) \
-	  --sdc constraints/func.sdc)
+	$(call check_log,power_window,python3 checks/power_window.py \
+	  $(foreach grade,$(GRADES),--run signoff/$(grade).toml '$(POWER_WINDOW_DIR)/$(grade)/bench/run.test=workload.log'))
 
 ci-early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
+	$(SIGNOFF) run signoff/smd_slice.toml $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
 
-# the whole sign-off at the release bar, at which nothing may stay open: the
-# layout to GDS, the views, the sign-off command and the own checks
+ci-early-1g5: place
+	$(SIGNOFF) run signoff/smd_slice_1g5.toml $(SIGNOFF_VARS) --early $(CI_LAYOUT_DEF)
+
+# the whole sign-off of each grade at the release bar, at which nothing may
+# stay open: the layout to GDS, the views, the sign-off command at each grade
+# and the own checks
 .PHONY: signoff record check-release
 signoff: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --release --out build/signoff/smd_slice
+	@status=0; for grade in $(GRADES); do \
+	  echo "$(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_VARS) --release --out build/signoff/$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_VARS) --release --out build/signoff/$$grade || status=1; \
+	done; exit $$status
 	@$(MAKE) --no-print-directory check-release
 
 check-release:
 	@$(MAKE) -k --no-print-directory check-all check-views check-power-window
 
-# renews runs/signoff.csv from a whole run; commit the file afterwards
+# renews both grades' rows of runs/signoff.csv from whole runs; commit the file afterwards
 record: gds views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --record --out build/signoff/record
+	@status=0; for grade in $(GRADES); do \
+	  echo "$(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_VARS) --record --out build/signoff/record/$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml $(SIGNOFF_VARS) --record --out build/signoff/record/$$grade || status=1; \
+	done; exit $$status
 
 # the nets that the metal-only ECO changed, against its start, and a picture
 # of them; the picture needs the layout viewer's window, drawn off screen
@@ -214,7 +236,8 @@ VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
 VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _pg.v \
-  _maxrc.spef _minrc.spef _func_SS.sdc _func_FF.sdc _shift_SS.sdc _shift_FF.sdc _recursion.rpt)
+  _maxrc.spef _minrc.spef _shift_SS.sdc _shift_FF.sdc) \
+  $(foreach grade,$(GRADES),$(addprefix $(VIEWS_DIR)/$(grade),_func_SS.sdc _func_FF.sdc _recursion.rpt))
 VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
   $(SDC_FILE) flow/setup.tcl flow/views.tcl flow/views_head.tcl
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(PNR_RUN) flow/views.tcl
@@ -222,7 +245,7 @@ VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(PNR_RUN) flow/
 # the views' logs stay with the views, and not with the stages they are made from
 $(VIEWS): private LOG_DIR = $(VIEWS_DIR)/logs
 
-.PHONY: views check-views pin-table
+.PHONY: views check-views check-views-grade pin-table
 
 views: $(VIEWS)
 
@@ -233,9 +256,13 @@ $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef &: $(VIEWS_L
 	  -threads $(NUM_CORES) -exit flow/views_parasitics.tcl)
 
 # the SS session also writes the views that need no corner
-$(addprefix $(VIEWS_DIR)/smd_slice,_SS.lib .lef .v _pg.v _recursion.rpt) &: $(VIEWS_INPUTS) \
-  flow/views_layout.tcl flow/views_recursion.tcl
+$(addprefix $(VIEWS_DIR)/smd_slice,_SS.lib .lef .v _pg.v) &: $(VIEWS_INPUTS) flow/views_layout.tcl
 	$(call run,views_SS,VIEWS_CORNER=slow $(VIEWS_RUN))
+
+# the recursion report of each grade, at SS and at its period
+$(VIEWS_DIR)/%_recursion.rpt: $(VIEWS_INPUTS) flow/views_recursion.tcl
+	$(call run,views_$*_recursion,PERIOD_PS=$(GRADE_PERIOD_$*) VIEWS_NAME=$* VIEWS_REPORT=recursion VIEWS_CORNER=slow \
+	  $(VIEWS_RUN))
 
 $(VIEWS_DIR)/smd_slice_FF.lib: $(VIEWS_INPUTS)
 	$(call run,views_FF,VIEWS_CORNER=fast $(VIEWS_RUN))
@@ -248,12 +275,21 @@ $(VIEWS_DIR)/smd_slice_shift_SS.lib $(VIEWS_DIR)/smd_slice_shift_FF.lib: $(VIEWS
 
 # SDC of one mode and corner, in openroad on the DEF. Each has a session of its
 # own, because a second SDC could not replace the first one's port delays.
-$(VIEWS_DIR)/smd_slice_%.sdc: $(VIEWS_LAYOUT)/smd_slice.def $(VIEWS_DIR)/smd_slice_maxrc.spef \
-  $(VIEWS_DIR)/smd_slice_minrc.spef constraints/func.sdc constraints/shift.sdc flow/setup.tcl flow/views.tcl \
-  flow/views_head.tcl
-	$(call run,views_$*,VIEWS_SDC=constraints/$(firstword $(subst _, ,$*)).sdc \
-	  VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$(lastword $(subst _, ,$*)))) VIEWS_DIR=$(VIEWS_DIR) \
-	  VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl)
+# Mode func has views at each grade's period, mode shift one set for both.
+VIEWS_SDC_INPUTS := $(VIEWS_LAYOUT)/smd_slice.def $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
+  constraints/func.sdc constraints/shift.sdc flow/setup.tcl flow/views.tcl flow/views_head.tcl
+views_sdc = $(call run,views_$(1)_$(2)_$(3),PERIOD_PS=$(GRADE_PERIOD_$(1)) VIEWS_NAME=$(1) VIEWS_SDC=constraints/$(2).sdc \
+  VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$(3))) VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) \
+  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/views.tcl)
+
+$(VIEWS_DIR)/smd_slice_func_%.sdc: $(VIEWS_SDC_INPUTS)
+	$(call views_sdc,smd_slice,func,$*)
+
+$(VIEWS_DIR)/smd_slice_1g5_func_%.sdc: $(VIEWS_SDC_INPUTS)
+	$(call views_sdc,smd_slice_1g5,func,$*)
+
+$(VIEWS_DIR)/smd_slice_shift_%.sdc: $(VIEWS_SDC_INPUTS)
+	$(call views_sdc,smd_slice,shift,$*)
 
 # the GDS as the gds target streams it; the SRAMs have no layout in the kit
 $(VIEWS_DIR)/smd_slice.gds: $(VIEWS_GDS)
@@ -261,12 +297,18 @@ $(VIEWS_DIR)/smd_slice.gds: $(VIEWS_GDS)
 	cp $< $@
 
 # every SDC view on its own and the block's own timing, flat, then the LEF and
-# the models behind a wrapper, in two sessions
+# the models behind a wrapper, in two sessions, at each grade
 CHECK_VIEWS_DIR ?= $(VIEWS_DIR)
-CHECK_VIEWS = VIEWS_DIR=$(CHECK_VIEWS_DIR) CHECK_DIR=$(CHECK_DIR) $(CHECK_LAYOUT) checks/views_readback.tcl
+CHECK_VIEWS = PERIOD_PS=$(GRADE_PERIOD_$(CHECK_GRADE)) CHECK_VIEWS_GRADE=$(CHECK_GRADE) VIEWS_DIR=$(CHECK_VIEWS_DIR) \
+  CHECK_DIR=$(CHECK_DIR) $(CHECK_LAYOUT) checks/views_readback.tcl
 
 check-views: $(VIEWS)
-	$(call check_log,views_readback,CHECK_VIEWS_PART=block $(CHECK_VIEWS) && CHECK_VIEWS_PART=model $(CHECK_VIEWS))
+	@status=0; for grade in $(GRADES); do $(CHECK_MAKE) check-views-grade CHECK_GRADE=$$grade || status=1; done; \
+	exit $$status
+
+check-views-grade:
+	$(call check_log,views_readback_$(CHECK_GRADE),CHECK_VIEWS_PART=block $(CHECK_VIEWS) && \
+	  CHECK_VIEWS_PART=model $(CHECK_VIEWS))
 
 # the pin table of the integration notes, from the final DEF
 pin-table: $(VIEWS_LAYOUT)/smd_slice.def

@@ -4,21 +4,25 @@
 # func and shift; part model reads the LEF abstract and the timing models of
 # both modes behind a wrapper, times the same ports and compares. Each part is a
 # session of its own: a netlist linked after another one can inherit the first
-# one's port constraints.
+# one's port constraints. A grade has SDC views of mode func of its own, at the
+# period PERIOD_PS, and shares the others.
 set part $::env(CHECK_VIEWS_PART)
 set views_dir $::env(VIEWS_DIR)
-set work_dir $::env(CHECK_DIR)/views
+set grade [expr {[info exists ::env(CHECK_VIEWS_GRADE)] ? $::env(CHECK_VIEWS_GRADE) : "smd_slice"}]
+set period_ps $::env(PERIOD_PS)
+set work_dir $::env(CHECK_DIR)/views/$grade
 set block_figures $work_dir/block_figures.tsv
 set tolerance 1.0
 file mkdir $work_dir
 
 set modes {func shift}
 set tags {SS FF}
+set sdc_names [dict create func $grade shift smd_slice]
 set sdc_views {}
 set models {}
 foreach mode $modes {
   foreach tag $tags {
-    lappend sdc_views smd_slice_${mode}_$tag.sdc
+    lappend sdc_views [dict get $sdc_names $mode]_${mode}_$tag.sdc
     dict set models ${mode}_$tag [dict get {func smd_slice shift smd_slice_shift} $mode]_$tag.lib
   }
 }
@@ -121,7 +125,7 @@ proc port_constraints {file} {
 set kept {}
 set port_sdc {}
 foreach mode $modes {
-  dict set kept $mode [port_constraints $views_dir/smd_slice_${mode}_SS.sdc]
+  dict set kept $mode [port_constraints $views_dir/[dict get $sdc_names $mode]_${mode}_SS.sdc]
   dict set port_sdc $mode $work_dir/${mode}_ports.sdc
   set channel [open [dict get $port_sdc $mode] w]
   puts $channel [join [dict get $kept $mode] \n]
@@ -148,10 +152,15 @@ set sdc_commands {
   set_wire_load_mode set_wire_load_model set_wire_load_selection_group
 }
 
-# objects stand for their query; a port budget keeps its ports and reference pin
+# objects stand for their query; a port budget keeps its ports and reference
+# pin, and a clock its period
 proc sdc_call {command args} {
   if {[string match get_* $command] || [string match all_* $command] || $command eq "delete_from_list"} {
     return [list $command {*}$args]
+  }
+  if {$command eq "create_clock"} {
+    set at [lsearch -exact $args -period]
+    lappend ::sdc_periods [expr {$at < 0 ? "none" : [lindex $args $at+1]}]
   }
   if {$command in {set_input_delay set_output_delay}} {
     incr ::sdc_budgets
@@ -183,6 +192,7 @@ if {$part eq "block"} {
     set sdc_pins {}
     set sdc_ports {}
     set sdc_unknown {}
+    set sdc_periods {}
     set reader [interp create -safe]
     foreach command $sdc_commands {
       $reader alias $command sdc_call $command
@@ -212,14 +222,21 @@ if {$part eq "block"} {
       puts "FAIL: $name sets $sdc_unreferenced of its $sdc_budgets port budgets without -reference_pin"
       incr sdc_failed
     }
+    if {[string match ${grade}_func_* $name]
+        && ([llength $sdc_periods] != 1 || ![string is double [lindex $sdc_periods 0]]
+            || abs([lindex $sdc_periods 0] - $period_ps) > 0.001)} {
+      puts "FAIL: $name has clock periods [join $sdc_periods {, }], the grade $grade runs at $period_ps ps"
+      incr sdc_failed
+    }
     dict set sdc_found $name [list $sdc_pins [lsort -unique $sdc_ports]]
     puts "SDC: $name, $sdc_budgets port budgets, reference pin [join [dict keys $sdc_pins] {, }]"
   }
 
   # one session times both corners of a mode with one set of constraints
   foreach mode $modes {
-    if {[port_constraints $views_dir/smd_slice_${mode}_FF.sdc] ne [dict get $kept $mode]} {
-      puts "FAIL: smd_slice_${mode}_SS.sdc and smd_slice_${mode}_FF.sdc differ beyond their port budgets and drivers"
+    set name [dict get $sdc_names $mode]_$mode
+    if {[port_constraints $views_dir/${name}_FF.sdc] ne [dict get $kept $mode]} {
+      puts "FAIL: ${name}_SS.sdc and ${name}_FF.sdc differ beyond their port budgets and drivers"
       incr sdc_failed
     }
   }

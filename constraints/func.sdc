@@ -1,6 +1,8 @@
 set_units -time ps -capacitance fF
 
-create_clock -name clk -period 709 [get_ports clk]
+# One layout serves two grades, 709 ps (1.41 GHz) and 666 ps (1.5 GHz). The
+# grade's period comes from PERIOD_PS, which the flow and each sign-off mode set.
+create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 21 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

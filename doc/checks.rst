@@ -3,7 +3,16 @@ smd_slice project checks
 
 smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Six short checks of the project's own hold the layout, the netlists and the reset behaviour to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset and Scan). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
 
-The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them and the views readback on the final layout, after the sign-off command.
+The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them, the views readback and the power window check on the final layout, after the sign-off command at both grades.
+
+The layout is closed at 666 ps and signed off at two grades, each with a sign-off configuration of its own (specification, section Speed grades). The Makefile sets ``PERIOD_PS``, which ``constraints/func.sdc`` reads, to 666 ps for the flow and for every check that does not depend on the period. The checks that do run once at each grade, and their logs carry the grade's name:
+
+================= ============================== ========= ===========================================
+grade             configuration                  period    design file (bench clock)
+================= ============================== ========= ===========================================
+``smd_slice``     ``signoff/smd_slice.toml``     709 ps    ``design.json``, 0.709 ns
+``smd_slice_1g5`` ``signoff/smd_slice_1g5.toml`` 666 ps    ``design_1g5.json``, 0.666 ns
+================= ============================== ========= ===========================================
 
 ================= ======================================== ===========================================
 target            script                                   default input
@@ -15,10 +24,11 @@ check-scan        ``checks/write_netlist.tcl``,            netlist written from 
 check-scan-shift  ``checks/scan_shift_tb.sv``              the same netlist and its chain list
 check-xreset      ``checks/xreset_tb.sv``                  RTL, then the synthesized netlist
 check-slvt        ``checks/slvt_share.tcl``                routed or placed DEF
-check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF, SPEF of the routed one
-check-power-      ``checks/power_window.py``               the workload run's log of the release run
-window                                                     (CI: of its own bench run), the sign-off
-                                                           configuration and ``constraints/func.sdc``
+check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF, SPEF of the routed one,
+                                                           at each grade
+check-power-      ``checks/power_window.py``               each grade's configuration and the workload
+window                                                     log of its release run (CI: of its own bench
+                                                           run)
 ================= ======================================== ===========================================
 
 The inputs can be given on make's command line:
@@ -111,9 +121,27 @@ It was seen to fail on a copy of the placed DEF in which every LVT logic gate, i
 Recursion slack
 ---------------
 
-``make check-recursion`` reports setup slack at SS on the shell recursion alone, from every ``operand_*`` register of the four shell engines (the operand and read registers) to the count table's ``addr_in`` and ``ce_in`` pins and the enable of its clock gate, the D pins of the context registers and the enable pins of the context clock gates, under ``constraints/func.sdc``. The worst slack must be at least 15 ps (specification, section Shell recursion). On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every group of end points must match at least one pin, so a renamed register fails the check instead of leaving it out.
+``make check-recursion`` reports setup slack at SS on the shell recursion alone, under ``constraints/func.sdc`` at each grade's period (``recursion_smd_slice.log`` at 709 ps, ``recursion_smd_slice_1g5.log`` at 666 ps). It times the recursion's three paths (specification, section Shell recursion) apart, in the four shell engines:
 
-It was seen to fail on a copy of the placed DEF in which shell engine 1's table was moved to the south-east corner (-14.8 ps), and on a DEF path that does not exist.
+============= ============================================= ================================================
+path          start points                                  end points
+============= ============================================= ================================================
+read half     clock pin of the count table (``u_table``)    D pins of the operand registers (``operand_*``)
+decision half operand registers                             the table's ``addr_in`` and ``ce_in`` pins and
+                                                            the enable of its clock gate, the D pins of the
+                                                            context registers, the enables of the context
+                                                            clock gates
+dispatch path registers of ``u_tx_frame_in``, the engine's   D pins of the operand registers
+              root word registers (``root_*``)
+============= ============================================= ================================================
+
+Where a path names cells, only their edge-triggered registers are start points. End points are grouped by engine and by the context that they belong to. The operand registers and the table's pins serve both contexts on alternate cycles and form a group ``A and B`` of their own. Each group must have a timed path, and its worst slack must be at least 15 ps at each grade. The check prints every group with its worst end point, then the worst paths of each of the three.
+
+On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every pattern of start or end points must match, so a renamed register fails the check instead of dropping a path out of it. Release 1.4's RTL already has the operand registers (``operand_count`` is its read register), so the three paths match its layouts too.
+
+On the routed layout of release 1.4's RTL closed at 666 ps the worst groups were 177.2 ps (read), 61.5 ps (decision) and 94.3 ps (dispatch) at 709 ps, and 134.2, 18.5 and 51.3 ps at 666 ps, where the decision half was worst at the table address of engines 2 and 3. On that layout at 666 ps the check failed on a copy of the script whose table address pattern was misspelt (``adr_in*``), naming the pattern, and on a copy with the limit raised to 20 ps, on those two groups. The decision half alone, as the check timed it up to release 1.4, failed on a copy of the placed DEF in which shell engine 1's table was moved to the south-east corner (-14.8 ps). The check also fails on a DEF path that does not exist.
+
+``make views`` writes the same groups for each grade into the recursion report (``smd_slice_recursion.rpt`` at 709 ps, ``smd_slice_1g5_recursion.rpt`` at 666 ps), timed by the layout tool.
 
 Flow gate
 ---------
@@ -167,11 +195,14 @@ Views readback
 
 ``make check-views`` reads the hand-off views back as the top level will (smd_slice integration notes, section Views). Besides the views it reads only the kit's LEF and Liberty of both corners, and no file under ``constraints/``, of the sign-off installation or of the flow. A trace of the files that its two OpenROAD sessions opened on the views of the release 1.0 layout showed the views, the kit's LEF and Liberty, the check's script and its own work files, and nothing else.
 
-The first session reads each of the four SDC views, of modes func and shift at SS and FF, in a safe Tcl interpreter that knows the SDC commands and nothing else. That interpreter has no ``source``, so a sourced file reaches the unknown-command handler like any command that the file does not define itself. With the final netlist linked, the session then looks up every reference pin and every port that a budget names. It fails when an SDC view
+The check runs once for each grade (``views_readback_smd_slice.log`` and ``views_readback_smd_slice_1g5.log``). A grade has SDC views of mode func of its own, written at its period (``smd_slice_func_SS.sdc`` and ``smd_slice_func_FF.sdc`` at 709 ps, ``smd_slice_1g5_func_SS.sdc`` and ``smd_slice_1g5_func_FF.sdc`` at 666 ps), and shares the views of mode shift, the netlist, the parasitics, the LEF abstract and the timing models, which do not depend on the period. The SS model written at 709 ps and at 666 ps was seen to be the same file.
+
+The first session reads each of the grade's four SDC views, of modes func and shift at SS and FF, in a safe Tcl interpreter that knows the SDC commands and nothing else. That interpreter has no ``source``, so a sourced file reaches the unknown-command handler like any command that the file does not define itself. With the final netlist linked, the session then looks up every reference pin and every port that a budget names. It fails when an SDC view
 
 - sources a file, calls a command that is neither an SDC command nor a proc of its own, or stops with an error,
 - sets no port budget, or sets a port budget without ``-reference_pin``,
-- counts a budget from a pin that is not a register clock pin of the netlist, or budgets a port that the netlist lacks.
+- counts a budget from a pin that is not a register clock pin of the netlist, or budgets a port that the netlist lacks,
+- is of mode func and does not create exactly one clock at the grade's period.
 
 It also fails when the SS and FF views of mode func differ in anything but their comments, port budgets and drivers, because one session times both corners with one set of constraints.
 
@@ -179,7 +210,7 @@ The same session then times the final netlist flat with its SPEF at SS and FF, f
 
 The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In runs 07 and 09 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic. On the layout of run 11 the check fails: ``dsp_symbol_ready`` is 7.64 ps pessimistic in its SS hold time, where the last gate of its path, an OA331x1 with its inputs tied in two pairs, has a rising delay of 21.2 ps in the layout tool and 29.8 ps in OpenSTA, and ``fec_rx_ready`` is 1.73 ps (SS) and 1.12 ps (FF) optimistic in its setup time, through a chain of FAx1 carry outputs. The shift models give the same figures as the func models within 0.01 ps. signoff/pending lists the failure.
 
-It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, on a views folder without the FF model, on copies of the shift models at SS and FF with one arc 3 ps optimistic, on a folder without the FF shift model, and on shift SDC views with an added ``set_false_path``. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons on run 07's layout, by up to 36 ps, and on run 11's failed 763 ports of each kind by up to 26 ps, which is why the layout tool writes the models.
+It was seen to fail on a copy of the SS model with the setup constraint of ``dsp_sample_valid`` lowered by 3 ps (optimistic) and on one with it raised by 6 ps, on a views folder without the FF model, on copies of the shift models at SS and FF with one arc 3 ps optimistic, on a folder without the FF shift model, and on shift SDC views with an added ``set_false_path``. Read as the 709 ps grade, with ``PERIOD_PS`` at 709, the 666 ps grade's views failed on both SDC views of mode func. Models written by OpenSTA's own ``write_timing_model`` from the same netlist, parasitics and constraints failed 4,957 port comparisons on run 07's layout, by up to 36 ps, and on run 11's failed 763 ports of each kind by up to 26 ps, which is why the layout tool writes the models.
 
 On the views of the release 1.0 layout it failed on four copies with one SDC view changed:
 
@@ -198,7 +229,17 @@ A copy whose SDC view of mode shift at SS defines and calls a proc of its own pa
 Power window
 ------------
 
-Sign-off judges power and static drop over its power window, which signoff/smd_slice.toml sets to the workload run's sustained traffic. ``checks/power_window.py`` reads the workload run's log, takes the three output streams' first and last handshake cycles that the bench prints, and derives the span in which all three move, from the latest first handshake to the earliest last one. It converts both cycles to the bench's rising edges, which fall at the low phase plus n periods (the bench's high phase is half the period rounded to the picosecond, and the period is the SDC's), and fails unless the configuration's ``from_ns`` and ``to_ns`` equal them within 0.5 ps. It also fails on a log without a passing run or without all three streams, on a stream below four symbols a cycle and on a window that is not a number. ``make check-power-window`` reads the release run's log; CI's ``ci-power-window`` reads that of its own bench run. It was seen to fail on a configuration with the window moved by one cycle (3943.812 ns, the check naming 3943.103 ns) and on a missing log, and passed on release 1.3's workload log.
+Sign-off judges power and static drop over its power window, which each grade's configuration sets to the sustained traffic of its own workload run. ``checks/power_window.py`` takes each configuration with its workload run's log, reads the three output streams' first and last handshake cycles that the bench prints, and derives the span in which all three move, from the latest first handshake to the earliest last one. It converts both cycles to the bench's rising edges, which fall at the low phase plus n periods. The period is that of the first clock in the configuration's design file, which sign-off hands to the bench, and the bench's high phase is half of it rounded to the picosecond. The check fails unless the configuration's ``from_ns`` and ``to_ns`` equal these times within 0.5 ps. It also fails when
+
+- the power mode's ``PERIOD_PS`` differs from the design file's period, since power is computed at the SDC's period,
+- the log is missing, or holds a line that it does not parse,
+- the log lacks a passing run, one of the three streams, or sign-off's line with the bench clock,
+- the bench clock in the log is not the design file's, so one grade's log cannot stand in for the other's,
+- a stream carries fewer than four symbols a cycle, or the window is not a number.
+
+``make check-power-window`` reads the logs of the release runs under ``build/signoff/NAME/bench`` (``POWER_WINDOW_DIR``), and CI's ``ci-power-window`` those of its own bench runs under ``build/ci/function``. On release 1.4's RTL both windows are cycles 5561 to 9532, from the first ``fec_rx`` beat to the last ``dsp_symbol`` beat, which gives 3943.103 to 6758.542 ns at 709 ps and 3703.959 to 6348.645 ns at 666 ps. The ``fec_llr`` stream bounds neither end, and a copy of the 666 ps log with the ``fec_llr`` beats one cycle later passed.
+
+For the 666 ps grade the check was seen to fail on a copy of its configuration with the window one cycle late (3704.625 ns, the check naming 3703.959 ns), on one with ``PERIOD_PS`` at 709 in mode func, on a copy of its log with the ``fec_llr`` line cut after the cycles (an unparsed line), on a copy with the last ``dsp_symbol`` beat one cycle later, on a missing log, and with the two grades' logs swapped. Up to release 1.4 it was seen to fail on a configuration with the window moved by one cycle (3943.812 ns) and on a missing log.
 
 Drop by region and layer
 ------------------------

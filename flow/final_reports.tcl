@@ -27,6 +27,8 @@ set read_registers [get_cells {g_shell*u_shell_engine.operand_*}]
 set decision_ends [concat [get_pins {g_shell*u_table.u_macro/addr_in*}] [get_pins {g_shell*.g_context*/D}]]
 set recursion [lindex [find_timing_paths -from $read_registers -to $decision_ends -path_delay max -corner slow] 0]
 puts $figures [format "recursion_slow_ps %.1f" [get_property $recursion slack]]
+set recursion [lindex [find_timing_paths -to $operand_ends -path_delay max -corner slow] 0]
+puts $figures [format "recursion_operands_slow_ps %.1f" [get_property $recursion slack]]
 
 # constraints: check_setup prints its warnings, with the pins behind them
 with_output_to_variable text {check_setup -verbose}

@@ -10,12 +10,20 @@ report_checks -corner slow -path_delay max -group_path_count 20 -format end >> $
 report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} \
   >> $report_dir/${stage}_timing.txt
 
-# recursion: read registers to the SRAM address and the context registers
+# recursion: operand registers to the SRAM address and the context registers
+# (decision half), and everything into the operand registers (read half and
+# dispatch path)
 set read_registers [get_cells {g_shell*u_shell_engine.operand_*}]
 set decision_ends [concat [get_pins {g_shell*u_table.u_macro/addr_in*}] [get_pins {g_shell*.g_context*/D}]]
+set operand_ends [concat [get_pins {g_shell*u_shell_engine.operand_*/D}] \
+  [get_pins {g_shell*u_shell_engine.u_operand_gate.u_cell/ENA}]]
 report_checks -corner slow -path_delay max -from $read_registers -to $decision_ends \
   -group_path_count 8 -format end > $report_dir/${stage}_recursion.txt
 report_checks -corner slow -path_delay max -from $read_registers -to $decision_ends \
+  -fields {slew cap fanout} >> $report_dir/${stage}_recursion.txt
+report_checks -corner slow -path_delay max -to $operand_ends \
+  -group_path_count 8 -format end >> $report_dir/${stage}_recursion.txt
+report_checks -corner slow -path_delay max -to $operand_ends \
   -fields {slew cap fanout} >> $report_dir/${stage}_recursion.txt
 
 # area, outline and cells by threshold flavor

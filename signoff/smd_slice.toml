@@ -1,4 +1,5 @@
 include = ["signoff/smd_slice.limits.toml", "signoff/smd_slice_block.toml"]
+design = "design.json"
 
 # Power and static drop are judged at full rate, over the workload run's
 # sustained traffic: cycles 5561 to 9532, from the last of the three output
@@ -8,3 +9,15 @@ include = ["signoff/smd_slice.limits.toml", "signoff/smd_slice_block.toml"]
 [power]
 from_ns = 3943.103
 to_ns = 6758.542
+
+
+# the layout is closed at 666 ps; this configuration times it at the
+# specification's 709 ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PERIOD_PS = "709" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -1,5 +1,3 @@
-design = "design.json"
-
 [vars]
 flow = "build/flow"
 
@@ -7,14 +5,6 @@ flow = "build/flow"
 synth = "$flow/synth/smd_slice.v"
 def = "$flow/eco/smd_slice.def"
 gds = "$flow/final/smd_slice.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
