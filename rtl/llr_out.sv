@@ -68,8 +68,6 @@ module llr_out #(
   logic                  spare_valid;
   logic                  head_load;
   logic                  spare_load;
-  logic                  head_clk;
-  logic                  spare_clk;
   logic [LANES*72-1:0]   head_q;
   logic [LANES*72-1:0]   spare_q;
 
@@ -89,26 +87,34 @@ module llr_out #(
     end
   end
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
+  // Head and spare in groups of 16 flip-flops, each behind a gate of its own:
+  // fec_llr_ready reaches the enables, and a gate with one buffer below it is
+  // clocked late enough for that.
+  for (genvar g = 0; g < LANES * 72 / 16; g++) begin : g_group
+    logic  head_clk;
+    logic  spare_clk;
 
-  always_ff @(posedge head_clk) begin
-    head_q <= spare_valid ? spare_q : lane_llr;
-  end
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
 
-  clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (test_enable),
-    .gated_clk   (spare_clk)
-  );
+    always_ff @(posedge head_clk) begin
+      head_q[16 * g +: 16] <= spare_valid ? spare_q[16 * g +: 16] : lane_llr[16 * g +: 16];
+    end
 
-  always_ff @(posedge spare_clk) begin
-    spare_q <= lane_llr;
+    clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .test_enable (test_enable),
+      .gated_clk   (spare_clk)
+    );
+
+    always_ff @(posedge spare_clk) begin
+      spare_q[16 * g +: 16] <= lane_llr[16 * g +: 16];
+    end
   end
 
   assign fec_llr = head_q;

@@ -16,7 +16,6 @@ module rx_bits_out (
   logic         valid_q;
   logic [1:0]   beat;
   logic         load;
-  logic         bits_clk;
   logic [47:0]  bits_q;
   logic         first_q;
   logic         sequence_q;
@@ -39,18 +38,30 @@ module rx_bits_out (
     end
   end
 
-  clock_gate u_bits_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (test_enable),
-    .gated_clk   (bits_clk)
-  );
-
   // status bit 2 of beat 0 carries the frame's sequence bit
-  always_ff @(posedge bits_clk) begin
-    bits_q <= frame[48 * beat +: 48];
+  logic [47:0]  bits_next;
+
+  always_comb begin
+    bits_next = frame[48 * beat +: 48];
     if (beat == 2'd0)
-      bits_q[2] <= sequence_q;
+      bits_next[2] = sequence_q;
+  end
+
+  // Three gates of 16 flip-flops each: fec_rx_ready reaches their enables,
+  // and a gate with one buffer below it is clocked late enough for that.
+  for (genvar g = 0; g < 3; g++) begin : g_bits
+    logic  bits_clk;
+
+    clock_gate u_bits_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_enable),
+      .gated_clk   (bits_clk)
+    );
+
+    always_ff @(posedge bits_clk) begin
+      bits_q[16 * g +: 16] <= bits_next[16 * g +: 16];
+    end
   end
 
   // The sequence bit changes as each beat 0 moves in, so the first frame

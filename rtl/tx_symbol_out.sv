@@ -80,8 +80,9 @@ module tx_symbol_out (
   assign idle = !in_flight;
 
   // four-beat skid, entry 0 drives the port; dsp_symbol_ready only picks
-  // between two enables of each entry, so it reaches four clock gates and
-  // no data mux
+  // between two enables of each entry, so it reaches clock gates and no data
+  // mux. Each entry has three gates of 16 flip-flops, so that a gate sits one
+  // buffer above its registers and is clocked late enough for the port.
   logic [3:0][47:0]           skid;
   logic                       pop;
   logic [2:0]                 held_kept;
@@ -92,31 +93,35 @@ module tx_symbol_out (
   assign held_popped = held_kept - 3'd1;
 
   for (genvar i = 0; i < 4; i++) begin : g_skid
-    logic        entry_clk;
     logic        from_next;
     logic        enable_pop;
     logic        enable_hold;
+    logic [47:0] entry_next;
     logic [47:0] entry_q;
 
     assign from_next = 3'(i + 1) < held;
     assign enable_pop = from_next | (in_flight & (held == 3'(i + 1)));
     assign enable_hold = in_flight & (held == 3'(i));
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (pop ? enable_pop : enable_hold),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
     if (i < 3) begin : g_next
-      always_ff @(posedge entry_clk) begin
-        entry_q <= from_next ? skid[i + 1] : lane_label;
-      end
+      assign entry_next = from_next ? skid[i + 1] : lane_label;
     end
     else begin : g_last
+      assign entry_next = lane_label;
+    end
+
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      logic  entry_clk;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (pop ? enable_pop : enable_hold),
+        .test_enable (test_enable),
+        .gated_clk   (entry_clk)
+      );
+
       always_ff @(posedge entry_clk) begin
-        entry_q <= lane_label;
+        entry_q[16 * g +: 16] <= entry_next[16 * g +: 16];
       end
     end
 
