@@ -33,6 +33,30 @@ estimate_parasitics -placement
 set_cts_config -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30
+
+# one clock branch for each demap lane, ahead of the lane's stage gates
+# The lanes' worst paths run between stages behind different gates, whose
+# clock paths parted near the root, so the 5% derates counted on nearly the
+# whole insertion delay: their capture clock came about 45 ps before their
+# launch clock. Behind one buffer, a lane's paths share the clock down to it,
+# which gave back about 8 ps of pessimism on the 400 worst lane paths.
+for {set lane 0} {$lane < 4} {incr lane} {
+  set gates [get_cells -filter "ref_name =~ ICG*" "g_demap\\\[$lane\\\].u_demap_lane.*"]
+  set pins [get_pins -of_objects $gates -filter "name == CLK"]
+  set xs 0
+  set ys 0
+  foreach gate $gates {
+    lassign [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $gate]]] getLocation] x y
+    set xs [expr {$xs + $x}]
+    set ys [expr {$ys + $y}]
+  }
+  set count [llength $gates]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$xs / $count / 1000.0}] [expr {$ys / $count / 1000.0}]] \
+    -buffer_name lane_clock_$lane -net_name lane_clock_$lane
+  puts "cts: lane $lane clock branch ahead of $count gates"
+}
+
 if {[info exists ::env(CLOCK_TREE_TCL)]} {
   source $::env(CLOCK_TREE_TCL)
 } else {

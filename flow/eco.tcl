@@ -95,6 +95,33 @@ if {$setup_ends + $hold_ends + [llength $strays] > 0} {
   set route_args [expr {[info exists ::env(DETAILED_ROUTE_ARGS)] ? $::env(DETAILED_ROUTE_ARGS) : ""}]
   detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -verbose 1 {*}$route_args
+
+  # A codeword half routed together with the repair's nets can leave M6 again;
+  # alone, with every other wire in place, it keeps to its track.
+  for {set round 0} {$round < 2} {incr round} {
+    set check_def $::env(RESULTS_DIR)/eco/strays_check.def
+    write_def $check_def
+    file delete $strays_file
+    catch {exec python3 [file dirname [info script]]/gate.py --stage route --results $::env(RESULTS_DIR) \
+      --pending /dev/null --def $check_def --strays $strays_file}
+    file delete $check_def
+    if {![file exists $strays_file]} {
+      error "eco: the gate wrote no list of codeword strays"
+    }
+    set channel [open $strays_file]
+    set strays [split [string trim [read $channel]]]
+    close $channel
+    if {[llength $strays] == 0} break
+    puts "eco: [llength $strays] codeword nets still off M6, routed again on their own"
+    foreach name $strays {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+      -verbose 1 {*}$route_args
+  }
     if {[file exists $report_dir/eco_drc.rpt]} {
     set drc_markers [regexp -all {violation type} [read [open $report_dir/eco_drc.rpt]]]
   }

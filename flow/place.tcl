@@ -13,7 +13,10 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_ports scan_enable]] \
   -buffer_name scan_enable_port -net_name scan_enable_buffered
 
-global_placement -timing_driven -incremental -density 0.6
+# Routability drives the second placement too: at 666 ps the repairs crowd the
+# north band's middle, where label_in, rx_bits_out and llr_out meet, and
+# global routing there asked for more than its reserved tracks.
+global_placement -timing_driven -routability_driven -incremental -density 0.6
 
 # cells on a codeword bit's path: downstream the port buffer, the stage register
 # and the bus driver after it, upstream back to the stage register
