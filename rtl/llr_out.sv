@@ -68,6 +68,8 @@ module llr_out #(
   logic                  spare_valid;
   logic                  head_load;
   logic                  spare_load;
+  logic                  head_clk;
+  logic                  spare_clk;
   logic [LANES*72-1:0]   head_q;
   logic [LANES*72-1:0]   spare_q;
 
@@ -75,6 +77,15 @@ module llr_out #(
   assign pop = head_valid & fec_llr_ready;
   assign head_load = (!head_valid | pop) & (spare_valid | push);
   assign spare_load = push & head_valid & (spare_valid | !pop);
+
+  // The gates open on what does not depend on fec_llr_ready, and the port
+  // picks at the registers: a clock gate is clocked well ahead of its
+  // registers and needs a long setup.
+  logic                  head_open;
+  logic                  spare_open;
+
+  assign head_open = spare_valid | push;
+  assign spare_open = push & head_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -87,34 +98,28 @@ module llr_out #(
     end
   end
 
-  // Head and spare in groups of 16 flip-flops, each behind a gate of its own:
-  // fec_llr_ready reaches the enables, and a gate with one buffer below it is
-  // clocked late enough for that.
-  for (genvar g = 0; g < LANES * 72 / 16; g++) begin : g_group
-    logic  head_clk;
-    logic  spare_clk;
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_open),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
 
-    clock_gate u_head_gate (
-      .clk         (clk),
-      .enable      (head_load),
-      .test_enable (test_enable),
-      .gated_clk   (head_clk)
-    );
+  always_ff @(posedge head_clk) begin
+    if (head_load)
+      head_q <= spare_valid ? spare_q : lane_llr;
+  end
 
-    always_ff @(posedge head_clk) begin
-      head_q[16 * g +: 16] <= spare_valid ? spare_q[16 * g +: 16] : lane_llr[16 * g +: 16];
-    end
+  clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_open),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
 
-    clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (spare_load),
-      .test_enable (test_enable),
-      .gated_clk   (spare_clk)
-    );
-
-    always_ff @(posedge spare_clk) begin
-      spare_q[16 * g +: 16] <= lane_llr[16 * g +: 16];
-    end
+  always_ff @(posedge spare_clk) begin
+    if (spare_load)
+      spare_q <= lane_llr;
   end
 
   assign fec_llr = head_q;

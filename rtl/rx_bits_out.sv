@@ -16,6 +16,7 @@ module rx_bits_out (
   logic         valid_q;
   logic [1:0]   beat;
   logic         load;
+  logic         bits_clk;
   logic [47:0]  bits_q;
   logic         first_q;
   logic         sequence_q;
@@ -38,29 +39,22 @@ module rx_bits_out (
     end
   end
 
+  // The gate opens whenever a beat waits, and fec_rx_ready picks at the
+  // registers: a clock gate is clocked well ahead of its registers and needs
+  // a long setup, so the port reaches none.
+  clock_gate u_bits_gate (
+    .clk         (clk),
+    .enable      (frame_valid),
+    .test_enable (test_enable),
+    .gated_clk   (bits_clk)
+  );
+
   // status bit 2 of beat 0 carries the frame's sequence bit
-  logic [47:0]  bits_next;
-
-  always_comb begin
-    bits_next = frame[48 * beat +: 48];
-    if (beat == 2'd0)
-      bits_next[2] = sequence_q;
-  end
-
-  // Three gates of 16 flip-flops each: fec_rx_ready reaches their enables,
-  // and a gate with one buffer below it is clocked late enough for that.
-  for (genvar g = 0; g < 3; g++) begin : g_bits
-    logic  bits_clk;
-
-    clock_gate u_bits_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (test_enable),
-      .gated_clk   (bits_clk)
-    );
-
-    always_ff @(posedge bits_clk) begin
-      bits_q[16 * g +: 16] <= bits_next[16 * g +: 16];
+  always_ff @(posedge bits_clk) begin
+    if (load) begin
+      bits_q <= frame[48 * beat +: 48];
+      if (beat == 2'd0)
+        bits_q[2] <= sequence_q;
     end
   end
 

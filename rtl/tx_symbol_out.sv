@@ -79,10 +79,10 @@ module tx_symbol_out (
 
   assign idle = !in_flight;
 
-  // four-beat skid, entry 0 drives the port; dsp_symbol_ready only picks
-  // between two enables of each entry, so it reaches clock gates and no data
-  // mux. Each entry has three gates of 16 flip-flops, so that a gate sits one
-  // buffer above its registers and is clocked late enough for the port.
+  // four-beat skid, entry 0 drives the port
+  // Each entry's gate opens on either of its enables, and dsp_symbol_ready
+  // picks between them at the registers. A clock gate is clocked well ahead
+  // of its registers and needs a long setup, so the port reaches none.
   logic [3:0][47:0]           skid;
   logic                       pop;
   logic [2:0]                 held_kept;
@@ -93,35 +93,35 @@ module tx_symbol_out (
   assign held_popped = held_kept - 3'd1;
 
   for (genvar i = 0; i < 4; i++) begin : g_skid
+    logic        entry_clk;
     logic        from_next;
     logic        enable_pop;
     logic        enable_hold;
-    logic [47:0] entry_next;
+    logic        take;
     logic [47:0] entry_q;
 
     assign from_next = 3'(i + 1) < held;
     assign enable_pop = from_next | (in_flight & (held == 3'(i + 1)));
     assign enable_hold = in_flight & (held == 3'(i));
+    assign take = pop ? enable_pop : enable_hold;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (enable_pop | enable_hold),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
 
     if (i < 3) begin : g_next
-      assign entry_next = from_next ? skid[i + 1] : lane_label;
+      always_ff @(posedge entry_clk) begin
+        if (take)
+          entry_q <= from_next ? skid[i + 1] : lane_label;
+      end
     end
     else begin : g_last
-      assign entry_next = lane_label;
-    end
-
-    for (genvar g = 0; g < 3; g++) begin : g_group
-      logic  entry_clk;
-
-      clock_gate u_entry_gate (
-        .clk         (clk),
-        .enable      (pop ? enable_pop : enable_hold),
-        .test_enable (test_enable),
-        .gated_clk   (entry_clk)
-      );
-
       always_ff @(posedge entry_clk) begin
-        entry_q[16 * g +: 16] <= entry_next[16 * g +: 16];
+        if (take)
+          entry_q <= lane_label;
       end
     end
 
