@@ -241,7 +241,7 @@ Each stream carries one beat per cycle when its source is valid and its sink rea
 
 Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame behind a packet waits until the packet has been written. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
 
-Receive latency, from the handshake of a sample beat on ``dsp_sample`` to the handshake of its LLR beat on ``fec_llr``, is 10 cycles with ``fec_llr_ready`` high (9 cycles up to release 1.4). LLR beats leave in the order of their sample beats, and ``fec_llr_ready`` low holds the demapper without dropping a beat, so only the latency changed in release 2.0, not the transfers.
+Receive latency, from the handshake of a sample beat on ``dsp_sample`` to the handshake of its LLR beat on ``fec_llr``, is 9 cycles with ``fec_llr_ready`` high. LLR beats leave in the order of their sample beats, and ``fec_llr_ready`` low holds the demapper without dropping a beat.
 
 Codeword pass-through
 ---------------------

@@ -22,7 +22,7 @@ label_in       1      label beats, frame assembly, dispatch
 inverse_lane   4      inverse codebook read                                  fakeram7_256x32
 inverse_engine 4      shell index rebuild, weight and index checks           fakeram_256x128
 rx_bits_out    1      frame order and output
-demap_lane     4      eight-stage demapper
+demap_lane     4      seven-stage demapper
 llr_out        1      output skid and stall
 pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
@@ -130,7 +130,7 @@ Receive
 Demapper
 ^^^^^^^^
 
-Each demap_lane takes one symbol per cycle through eight register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, three stages of minimum trees (one level of two-way minima each, ending with eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. Release 2.0 split the first minimum stage, which held two levels of 16-bit compares, into two for the 666 ps grade, so the receive latency grew by one cycle (section Receive latency). The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
+Each demap_lane takes one symbol per cycle through seven register stages: nearest and second levels with their distances, squares, the 16 candidate sums with the ring prior, two stages of minimum trees (eight minima, one for each dimension and candidate level), the LLR difference, and the shift with saturation. The first minimum stage takes each of its twelve minima over four candidates from all six comparisons at once and a one-hot select, so one comparison and one select take the place of the two levels of two-way minima that release 1.4 had there, which missed 666 ps by 36 ps. A register stage between the two levels closed it too, but its 1,108 flip-flops (1,024 of them minima) took 2.8 mW at full rate and put the block over its power goal at both grades (run 17). The ring of each candidate pattern is fixed logic. All four lanes advance together under one stall, which llr_out registers from ``fec_llr_ready``. Each stage's registers sit behind a clock gate that opens only when the stage takes a valid beat.
 
 The last stage saturates the shifted difference to -31 to +31, and a label bit that both levels share takes +31 for 0 and -31 for 1. No LLR is -32, so each one reads as a sign and a five-bit magnitude (interface document, section Demapping).
 
@@ -139,7 +139,7 @@ Metric widths follow from the level spacing. The second level is at most 88 LSB 
 Receive latency
 ^^^^^^^^^^^^^^^
 
-A sample beat taken on ``dsp_sample`` in cycle ``t`` is registered at the end of cycle ``t``, is taken into the lane's first stage at the end of cycle ``t + 1``, once the port's handshake is registered, passes the eight stages by the end of cycle ``t + 8``, and enters llr_out's skid at the end of cycle ``t + 9``. Its LLR beat is offered on ``fec_llr`` from cycle ``t + 10``, so with ``fec_llr_ready`` high the receive latency is 10 cycles from handshake to handshake (9 cycles up to release 1.4). A stall holds every stage, so backpressure adds its own cycles and never drops or reorders a beat.
+A sample beat taken on ``dsp_sample`` in cycle ``t`` is registered at the end of cycle ``t``, is taken into the lane's first stage at the end of cycle ``t + 1``, once the port's handshake is registered, passes the seven stages by the end of cycle ``t + 7``, and enters llr_out's skid at the end of cycle ``t + 8``. Its LLR beat is offered on ``fec_llr`` from cycle ``t + 9``, so with ``fec_llr_ready`` high the receive latency is 9 cycles from handshake to handshake, as in release 1.4. A stall holds every stage, so backpressure adds its own cycles and never drops or reorders a beat.
 
 Inverse mapping
 ^^^^^^^^^^^^^^^
@@ -235,7 +235,7 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. The core's M5 pairs (VSS and VDD, 0.12 um wide and 0.192 um apart) repeat every 10.8 um, and the M8 stripes alternate between the nets every 5.4 um, so each net meets M8 every 10.8 um in y. Each engine channel has two more pairs, whose VSS straps stand 4.32 um either side of the channel's middle, each with its VDD strap 0.192 um east of it. The grid script finds the channels from the placed count tables and stops unless it finds four. The codeword columns have two more pairs each.
 
-Static drop is at most 3% per rail at full rate, with the SRAMs at their views' energy. Sign-off's power window is the workload run's sustained traffic, cycles 5561 to 9532, from the last of the three output streams' first beats to the first of their last ones (the bench clock rises at 0.354 + 0.709 n ns in cycle n), so power and drop are judged there. ``make check-power-window`` derives the window from the workload run's log and fails when signoff/smd_slice.toml's differs. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. At full rate every macro is clocked in about 98% of the cycles, so their clock gates save little there. The power goal counts the SRAMs at the requirement's figures (``power_full_rate_mw``, sign-off's power less its macro power plus 15.2 mW), and the drop is judged at the views' energy, which bounds the requirement's case. These figures rest on the typical-only SRAM views and are estimates.
+Static drop is at most 3% per rail at full rate, with the SRAMs at their views' energy. Sign-off's power window is the workload run's sustained traffic, cycles 5561 to 9532, from the last of the three output streams' first beats to the first of their last ones, so power and drop are judged there at each grade's clock. The bench's clock rises at 0.354 + 0.709 n ns in cycle n at 709 ps and at 0.333 + 0.666 n ns at 666 ps, so the windows are 3943.103 to 6758.542 ns and 3703.959 to 6348.645 ns. ``make check-power-window`` derives each grade's window from the log of that grade's workload run and fails when the configuration's differs. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. At full rate every macro is clocked in about 98% of the cycles, so their clock gates save little there. The power goal counts the SRAMs at the requirement's figures (``power_full_rate_mw``, sign-off's power less its macro power plus 15.2 mW, or 16.18 mW at 666 ps), and the drop is judged at the views' energy, which bounds the requirement's case. These figures rest on the typical-only SRAM views and are estimates.
 
 In release 1.3 each engine channel had one core pair within its rails, and the rails ran 7.4 to 10.4 um from it to their far ends at the SRAMs (10.2 um in channel 0, whose western core pair lies in the table's halo and feeds no rail), where the SRAM clock buffers and engine flip-flops sit. At the row's bottom edge the channel's VSS strap met its first M8 stripe 8.8 um above its end, VDD's 3.2 um. Over the sustained traffic that gave 3.30% on VSS and 2.44% on VDD, both at rail ends in channel 2, the busiest. Solved again with the rails ideal, the drop at the VSS peak fell by 10.6 mV of its 23.1 mV, and with M5 ideal by 10.4 mV (``make ir-report``, run 14). With the two extra pairs the longest rail run in a channel is 2.6 to 3.8 um, and the current into M8 is shared by three VSS straps. The eastern VSS strap of each channel stops at the row's bottom edge, since the inverse codebook below reaches 4 nm under it and the grid generator cuts it there, while the western one runs on beside the codebook to the VSS stripe below the row. The drop is now worst in the north band above the SRAM row, where VSS is about twice VDD on average, because the band's only VSS M8 stripe lies at its bottom edge and its VDD stripe in its middle. A VSS stripe at the band's top edge was not placed by the grid generator, and the M8 stripes cannot move, since the codeword tracks over the row lie between their via stacks. The extra pairs take 1.2% more of M5's track length (section Signal tracks of the grid).
 

@@ -28,14 +28,38 @@ module demap_lane (
     minimum = (second < first) ? second : first;
   endfunction
 
-  logic [8:1]  valid;
-  logic [8:0]  load;
+  // smallest of four in one compare level, lowest index on ties
+  function automatic logic [15:0] minimum4(input logic [3:0][15:0] value);
+    logic        below_10;
+    logic        below_20;
+    logic        below_30;
+    logic        below_21;
+    logic        below_31;
+    logic        below_32;
+    logic [3:0]  pick;
+
+    below_10 = value[1] < value[0];
+    below_20 = value[2] < value[0];
+    below_30 = value[3] < value[0];
+    below_21 = value[2] < value[1];
+    below_31 = value[3] < value[1];
+    below_32 = value[3] < value[2];
+    pick[0] = !below_10 & !below_20 & !below_30;
+    pick[1] = below_10 & !below_21 & !below_31;
+    pick[2] = below_20 & below_21 & !below_32;
+    pick[3] = below_30 & below_31 & below_32;
+    minimum4 = ({16{pick[0]}} & value[0]) | ({16{pick[1]}} & value[1]) | ({16{pick[2]}} & value[2])
+             | ({16{pick[3]}} & value[3]);
+  endfunction
+
+  logic [7:1]  valid;
+  logic [7:0]  load;
   logic        valid_clk;
-  logic [8:0]  stage_clk;
+  logic [7:0]  stage_clk;
 
   // the sample register follows the port in every running cycle, sample_valid marks a taken beat
   assign load[0] = !stall;
-  assign load[8:1] = {valid[7:1], sample_valid} & {8{!stall}};
+  assign load[7:1] = {valid[6:1], sample_valid} & {7{!stall}};
 
   // stage valids
   clock_gate u_valid_gate (
@@ -47,12 +71,12 @@ module demap_lane (
 
   always_ff @(posedge valid_clk) begin
     if (reset)
-      valid <= 8'd0;
+      valid <= 7'd0;
     else
-      valid <= {valid[7:1], sample_valid};
+      valid <= {valid[6:1], sample_valid};
   end
 
-  for (genvar k = 0; k < 9; k++) begin : g_stage_gate
+  for (genvar k = 0; k < 8; k++) begin : g_stage_gate
     clock_gate u_gate (
       .clk         (clk),
       .enable      (load[k]),
@@ -232,31 +256,7 @@ module demap_lane (
     flip_3q <= flip_2q;
   end
 
-  // stage 4: first level of the minimum trees
-  logic [7:0][15:0]  over_zero;
-  logic [7:0][15:0]  over_one;
-
-  logic [7:0][15:0]  over_zero_q;
-  logic [7:0][15:0]  over_one_q;
-  logic [3:0][2:0]   near_gray_4q;
-  logic [3:0][1:0]   flip_4q;
-
-  // over_zero[c3 c2 c1] takes the minimum over c0, over_one[c3 c2 c0] over c1
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      over_zero[i] = minimum(metric_q[2 * i], metric_q[2 * i + 1]);
-      over_one[i] = minimum(metric_q[4 * (i / 2) + (i % 2)], metric_q[4 * (i / 2) + (i % 2) + 2]);
-    end
-  end
-
-  always_ff @(posedge stage_clk[4]) begin
-    over_zero_q <= over_zero;
-    over_one_q <= over_one;
-    near_gray_4q <= near_gray_3q;
-    flip_4q <= flip_3q;
-  end
-
-  // stage 5: second level of the minimum trees
+  // stage 4: minima over two candidate levels, one level of comparisons
   logic [3:0][15:0]  over_low;
   logic [3:0][15:0]  over_zero_two;
   logic [3:0][15:0]  over_one_two;
@@ -264,31 +264,40 @@ module demap_lane (
   logic [3:0][15:0]  over_low_q;
   logic [3:0][15:0]  over_zero_two_q;
   logic [3:0][15:0]  over_one_two_q;
-  logic [3:0][2:0]   near_gray_5q;
-  logic [3:0][1:0]   flip_5q;
+  logic [3:0][2:0]   near_gray_4q;
+  logic [3:0][1:0]   flip_4q;
 
-  // indexed by {c3, c2}, {c3, c1} and {c3, c0}
+  // indexed by {c3, c2} over c1 c0, by {c3, c1} over c2 c0 and by {c3, c0} over c2 c1
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      over_low[i] = minimum(over_zero_q[2 * i], over_zero_q[2 * i + 1]);
-      over_zero_two[i] = minimum(over_zero_q[4 * (i / 2) + (i % 2)], over_zero_q[4 * (i / 2) + (i % 2) + 2]);
-      over_one_two[i] = minimum(over_one_q[4 * (i / 2) + (i % 2)], over_one_q[4 * (i / 2) + (i % 2) + 2]);
+      logic [3:0] low;
+      logic [3:0] zero_two;
+      logic [3:0] one_two;
+
+      low = 4 * i;
+      zero_two = 8 * (i / 2) + 2 * (i % 2);
+      one_two = 8 * (i / 2) + (i % 2);
+      over_low[i] = minimum4({metric_q[low + 3], metric_q[low + 2], metric_q[low + 1], metric_q[low]});
+      over_zero_two[i] = minimum4({metric_q[zero_two + 5], metric_q[zero_two + 4], metric_q[zero_two + 1],
+                                   metric_q[zero_two]});
+      over_one_two[i] = minimum4({metric_q[one_two + 6], metric_q[one_two + 4], metric_q[one_two + 2],
+                                  metric_q[one_two]});
     end
   end
 
-  always_ff @(posedge stage_clk[5]) begin
+  always_ff @(posedge stage_clk[4]) begin
     over_low_q <= over_low;
     over_zero_two_q <= over_zero_two;
     over_one_two_q <= over_one_two;
-    near_gray_5q <= near_gray_4q;
-    flip_5q <= flip_4q;
+    near_gray_4q <= near_gray_3q;
+    flip_4q <= flip_3q;
   end
 
-  // stage 6: minimum per dimension and level choice
+  // stage 5: minimum per dimension and level choice
   logic [3:0][1:0][15:0]  best;
   logic [3:0][1:0][15:0]  best_q;
-  logic [3:0][2:0]        near_gray_6q;
-  logic [3:0][1:0]        flip_6q;
+  logic [3:0][2:0]        near_gray_5q;
+  logic [3:0][1:0]        flip_5q;
 
   always_comb begin
     for (int v = 0; v < 2; v++) begin
@@ -299,26 +308,26 @@ module demap_lane (
     end
   end
 
-  always_ff @(posedge stage_clk[6]) begin
+  always_ff @(posedge stage_clk[5]) begin
     best_q <= best;
-    near_gray_6q <= near_gray_5q;
-    flip_6q <= flip_5q;
+    near_gray_5q <= near_gray_4q;
+    flip_5q <= flip_4q;
   end
 
-  // stage 7: metric difference, ones minus zeros
+  // stage 6: metric difference, ones minus zeros
   logic [3:0][16:0]  difference;
   logic [3:0][16:0]  difference_q;
-  logic [3:0][2:0]   near_gray_7q;
-  logic [3:0][1:0]   flip_7q;
+  logic [3:0][2:0]   near_gray_6q;
+  logic [3:0][1:0]   flip_6q;
 
   always_comb begin
     for (int d = 0; d < 4; d++) begin
       logic  near_bit;
 
-      case (flip_6q[d])
-        2'd0:    near_bit = near_gray_6q[d][0];
-        2'd1:    near_bit = near_gray_6q[d][1];
-        default: near_bit = near_gray_6q[d][2];
+      case (flip_5q[d])
+        2'd0:    near_bit = near_gray_5q[d][0];
+        2'd1:    near_bit = near_gray_5q[d][1];
+        default: near_bit = near_gray_5q[d][2];
       endcase
 
       if (near_bit)
@@ -328,13 +337,13 @@ module demap_lane (
     end
   end
 
-  always_ff @(posedge stage_clk[7]) begin
+  always_ff @(posedge stage_clk[6]) begin
     difference_q <= difference;
-    near_gray_7q <= near_gray_6q;
-    flip_7q <= flip_6q;
+    near_gray_6q <= near_gray_5q;
+    flip_6q <= flip_5q;
   end
 
-  // stage 8: shift and saturate to -31 and +31, shared bits at the limits
+  // stage 7: shift and saturate to -31 and +31, shared bits at the limits
   logic [3:0][2:0][5:0]  value;
   logic [71:0]           llr_q;
 
@@ -355,9 +364,9 @@ module demap_lane (
         limited = scaled[5:0];
 
       for (int j = 0; j < 3; j++) begin
-        if (flip_7q[d] == 2'(j))
+        if (flip_6q[d] == 2'(j))
           value[d][j] = limited;
-        else if (near_gray_7q[d][j])
+        else if (near_gray_6q[d][j])
           value[d][j] = 6'b100001;
         else
           value[d][j] = 6'd31;
@@ -365,11 +374,11 @@ module demap_lane (
     end
   end
 
-  always_ff @(posedge stage_clk[8]) begin
+  always_ff @(posedge stage_clk[7]) begin
     llr_q <= value;
   end
 
-  assign llr_valid = valid[8];
+  assign llr_valid = valid[7];
   assign llr = llr_q;
   assign busy = sample_valid | (|valid);
 
