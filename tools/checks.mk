@@ -1,4 +1,4 @@
-# project checks of the layout, the scan chains and reset in four states
+# project checks of the layout, the scan chains, reset in four states and the receive latency
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR ?= build/flow
 OPENROAD ?= openroad
@@ -29,7 +29,7 @@ CHECK_SIM := poppy
 CHECK_SIM_RUN = $(CHECK_SIM) sim -nospecify --threads 4
 
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-CHECKS := check-floorplan check-scan check-scan-shift check-xreset check-slvt check-recursion
+CHECKS := check-floorplan check-scan check-scan-shift check-xreset check-rx-latency check-slvt check-recursion
 
 .PHONY: check-all $(CHECKS) check-xreset-run check-recursion-grade
 
@@ -82,6 +82,13 @@ check-xreset: $(CHECK_CELLS)
 check-xreset-run:
 	$(call check_log,$(CHECK_XRESET_NAME),$(CHECK_SIM_RUN) --top xreset_tb $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_XRESET_FILES) checks/xreset_tb.sv \
 	  +cases=$(CHECK_CASES) +reset_cycles=$(CHECK_XRESET_CYCLES))
+
+# receive latency in cycles (smd_slice interface, section Flow control and throughput)
+CHECK_RX_LATENCY ?= 9
+
+check-rx-latency: $(CHECK_CELLS)
+	$(call check_log,rx_latency,$(CHECK_SIM_RUN) --top rx_latency_tb $(CHECK_CELLS) $(CHECK_SRAMS) $(CHECK_RTL) \
+	  checks/rx_latency_tb.sv +rx_latency=$(CHECK_RX_LATENCY))
 
 check-slvt:
 	$(call check_log,slvt,$(CHECK_LAYOUT) checks/slvt_share.tcl)
