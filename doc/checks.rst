@@ -1,7 +1,7 @@
 smd_slice project checks
 ========================
 
-smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Six short checks of the project's own hold the layout, the netlists and the reset behaviour to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset and Scan). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
+smd_slice is laid out as a flat hard macro with 16 SRAM macros, full scan in 16 chains and a synchronous reset. The sign-off command measures timing, the power grid, the layout rules and the testbench runs. Seven short checks of the project's own hold the layout, the netlists, the reset behaviour and the receive latency to the targets that it does not measure, from the smd_slice specification (sections Floorplan, Scan and test, Shell recursion and Vt) and the smd_slice interface (sections Reset, Scan, and Flow control and throughput). Each check prints one line ending in ``check: PASS`` or ``check: FAIL``, and prints every failure on a line of its own that begins with ``FAIL`` or ``ERROR``. A check that cannot read its inputs or whose tool stops fails.
 
 The checks run from the project root with make. Every target writes its log to ``build/checks/NAME.log``, and ``make check-all`` runs all of them and fails when any one fails. ``make signoff`` runs them, the views readback and the power window check on the final layout, after the sign-off command at both grades.
 
@@ -23,6 +23,7 @@ check-scan        ``checks/write_netlist.tcl``,            netlist written from 
                   ``checks/scan_check.py``
 check-scan-shift  ``checks/scan_shift_tb.sv``              the same netlist and its chain list
 check-xreset      ``checks/xreset_tb.sv``                  RTL, then the synthesized netlist
+check-rx-latency  ``checks/rx_latency_tb.sv``              RTL
 check-slvt        ``checks/slvt_share.tcl``                routed or placed DEF
 check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF, SPEF of the routed one,
                                                            at each grade
@@ -43,6 +44,7 @@ CHECK_SYNTH           ``build/flow/synth/smd_slice.v`` (empty for the RTL alone)
 CHECK_RTL             ``rtl/*.sv``
 CHECK_CASES           ``tests/cases/workload``
 CHECK_RESET_CYCLES    ``1 6``
+CHECK_RX_LATENCY      ``9``
 ===================== ==================================================================
 
 The layout scripts run in OpenROAD and source the flow's ``flow/setup.tcl``, so they read the same libraries, wire values and corners as the flow. OpenROAD refuses ``set_wire_rc`` and ``set_dont_use`` before a design is linked, so ``checks/read_layout.tcl`` holds those calls and makes them once the DEF is read. The simulations run in four states from an unknown start, with the kit's standard-cell models and their timing left out. The kit gives RVT models only, so ``checks/cell_models.py`` writes a copy under ``build/checks/cells`` in which every model also stands under its LVT and SLVT name.
@@ -110,6 +112,15 @@ Reset in four states
 After 300 idle cycles the run sends the table packets and the first data frame of the workload case (3,020 beats), one label frame once that frame's symbols are out, and one sample beat. The SRAMs start unknown and use the project's own models, so this is the table load followed by a first frame of design review finding O1. The four ``dsp_symbol`` beats, the four ``fec_rx`` beats and the first ``fec_llr`` beat must equal the case's expected beats, which the reference model wrote. The run ends 100 cycles after the last of them.
 
 It was seen to fail on ``fec_rx_first``, which ``rx_bits_out`` does not reset, so that it is unknown from reset to the first received frame, on the RTL and on the netlist. With a copy of ``rx_bits_out`` under ``build/checks/patched`` that resets it, the six-cycle run passed, and it failed again with one expected symbol bit changed in a copy of the cases. The design's own assertions also run on the RTL, and after the one-cycle reset several of them fired at the edge at which the units leave reset, because ``disable iff`` reads the reset register's new value while the property reads the state sampled before it was cleared.
+
+Receive latency
+---------------
+
+``make check-rx-latency`` simulates the RTL and measures the receive latency of every sample beat, from the cycle in which the beat is taken on ``dsp_sample`` to the cycle in which its LLR beat is taken on ``fec_llr``. The run holds ``rst_n`` low for four cycles and waits for ``dsp_sample_ready``. It then offers ten lone beats, with 1 to 21 idle cycles ahead of each, and a burst of 32 back-to-back beats, while ``fec_llr_ready`` stays high. The sample data are random and no priors or tables are loaded, because the latency does not depend on the values.
+
+LLR beats are matched to sample beats in order, and each must follow its sample beat by exactly ``CHECK_RX_LATENCY`` cycles, passed to the testbench as ``+rx_latency`` (smd_slice interface, section Flow control and throughput). The run ends 100 cycles after the last sample beat, when the number of LLR beats must equal the number of sample beats. It fails if ``dsp_sample_ready`` or ``fec_llr_valid`` is unknown once the beats have started, on an LLR beat without a sample beat, and when it has not ended after 2,000 cycles.
+
+It was seen to fail on the RTL with the demapper lanes of commit 3669417, which had one more stage (all 42 beats 10 cycles late), and on the current RTL with ``CHECK_RX_LATENCY=8``. It also failed on a copy of ``llr_out`` with ``dsp_sample_ready`` held low (the 2,000-cycle limit) and on a copy of ``demap_lane`` that dropped the beats whose sample bit 0 was set (14 of 42 LLR beats out, up to 37 cycles late).
 
 SLVT share
 ----------
