@@ -23,20 +23,25 @@ module pass_through #(
 
   // data loads only with a valid word
   for (genvar g = 0; g < GROUPS; g++) begin : g_slice
-    logic              west_clk;
     logic              east_clk;
     logic [SLICE-1:0]  west_stage;
     logic [SLICE-1:0]  east_stage;
 
-    clock_gate u_west_gate (
-      .clk         (clk),
-      .enable      (west_valid),
-      .test_enable (test_enable),
-      .gated_clk   (west_clk)
-    );
+    // Stage 1 in gates of 16 flip-flops: west_valid comes from the port, and
+    // a gate with one buffer below it is clocked late enough for that.
+    for (genvar k = 0; k < SLICE / 16; k++) begin : g_west
+      logic  west_clk;
 
-    always_ff @(posedge west_clk) begin
-      west_stage <= west_data[g * SLICE +: SLICE];
+      clock_gate u_west_gate (
+        .clk         (clk),
+        .enable      (west_valid),
+        .test_enable (test_enable),
+        .gated_clk   (west_clk)
+      );
+
+      always_ff @(posedge west_clk) begin
+        west_stage[16 * k +: 16] <= west_data[g * SLICE + 16 * k +: 16];
+      end
     end
 
     clock_gate u_east_gate (
