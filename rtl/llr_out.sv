@@ -78,15 +78,6 @@ module llr_out #(
   assign head_load = (!head_valid | pop) & (spare_valid | push);
   assign spare_load = push & head_valid & (spare_valid | !pop);
 
-  // The gates open on what does not depend on fec_llr_ready, and the port
-  // picks at the registers: a clock gate is clocked well ahead of its
-  // registers and needs a long setup.
-  logic                  head_open;
-  logic                  spare_open;
-
-  assign head_open = spare_valid | push;
-  assign spare_open = push & head_valid;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -100,26 +91,24 @@ module llr_out #(
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_open),
+    .enable      (head_load),
     .test_enable (test_enable),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_load)
-      head_q <= spare_valid ? spare_q : lane_llr;
+    head_q <= spare_valid ? spare_q : lane_llr;
   end
 
   clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (spare_open),
+    .enable      (spare_load),
     .test_enable (test_enable),
     .gated_clk   (spare_clk)
   );
 
   always_ff @(posedge spare_clk) begin
-    if (spare_load)
-      spare_q <= lane_llr;
+    spare_q <= lane_llr;
   end
 
   assign fec_llr = head_q;

@@ -39,23 +39,18 @@ module rx_bits_out (
     end
   end
 
-  // The gate opens whenever a beat waits, and fec_rx_ready picks at the
-  // registers: a clock gate is clocked well ahead of its registers and needs
-  // a long setup, so the port reaches none.
   clock_gate u_bits_gate (
     .clk         (clk),
-    .enable      (frame_valid),
+    .enable      (load),
     .test_enable (test_enable),
     .gated_clk   (bits_clk)
   );
 
   // status bit 2 of beat 0 carries the frame's sequence bit
   always_ff @(posedge bits_clk) begin
-    if (load) begin
-      bits_q <= frame[48 * beat +: 48];
-      if (beat == 2'd0)
-        bits_q[2] <= sequence_q;
-    end
+    bits_q <= frame[48 * beat +: 48];
+    if (beat == 2'd0)
+      bits_q[2] <= sequence_q;
   end
 
   // The sequence bit changes as each beat 0 moves in, so the first frame

@@ -79,10 +79,9 @@ module tx_symbol_out (
 
   assign idle = !in_flight;
 
-  // four-beat skid, entry 0 drives the port
-  // Each entry's gate opens on either of its enables, and dsp_symbol_ready
-  // picks between them at the registers. A clock gate is clocked well ahead
-  // of its registers and needs a long setup, so the port reaches none.
+  // four-beat skid, entry 0 drives the port; dsp_symbol_ready only picks
+  // between two enables of each entry, so it reaches four clock gates and
+  // no data mux
   logic [3:0][47:0]           skid;
   logic                       pop;
   logic [2:0]                 held_kept;
@@ -97,31 +96,27 @@ module tx_symbol_out (
     logic        from_next;
     logic        enable_pop;
     logic        enable_hold;
-    logic        take;
     logic [47:0] entry_q;
 
     assign from_next = 3'(i + 1) < held;
     assign enable_pop = from_next | (in_flight & (held == 3'(i + 1)));
     assign enable_hold = in_flight & (held == 3'(i));
-    assign take = pop ? enable_pop : enable_hold;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (enable_pop | enable_hold),
+      .enable      (pop ? enable_pop : enable_hold),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
 
     if (i < 3) begin : g_next
       always_ff @(posedge entry_clk) begin
-        if (take)
-          entry_q <= from_next ? skid[i + 1] : lane_label;
+        entry_q <= from_next ? skid[i + 1] : lane_label;
       end
     end
     else begin : g_last
       always_ff @(posedge entry_clk) begin
-        if (take)
-          entry_q <= lane_label;
+        entry_q <= lane_label;
       end
     end
 
