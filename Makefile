@@ -129,15 +129,14 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/route/smd_slice.odb flow/routed_picture.tcl
 	$(call run,routed_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/route/smd_slice.def PICTURE_PNG=$@ \
 	  $(OPENROAD) -no_init -exit flow/routed_picture.tcl)
 
-$(FLOW_DIR)/eco/smd_slice.odb: $(STAMP_DIR)/eco
+# The DEF and SPEF come with the database, as one target group, so that make
+# sees them renewed in the same run.
+$(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef &: $(STAMP_DIR)/eco
 	$(recipe_eco)
 
-$(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef: $(FLOW_DIR)/eco/smd_slice.odb
-
-$(FLOW_DIR)/metal_eco/smd_slice.odb: $(STAMP_DIR)/metal_eco
+$(FLOW_DIR)/metal_eco/smd_slice.odb $(FLOW_DIR)/metal_eco/smd_slice.def $(FLOW_DIR)/metal_eco/smd_slice.spef &: \
+  $(STAMP_DIR)/metal_eco
 	$(recipe_metal_eco)
-
-$(FLOW_DIR)/metal_eco/smd_slice.def $(FLOW_DIR)/metal_eco/smd_slice.spef: $(FLOW_DIR)/metal_eco/smd_slice.odb
 
 $(FLOW_DIR)/final/smd_slice.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(@D)
