@@ -12,6 +12,64 @@ set report_dir $::env(REPORTS_DIR)
 file mkdir $report_dir
 file mkdir $::env(RESULTS_DIR)/eco
 
+# Threshold voltage. The specification allows SLVT on at most a quarter of the
+# logic cells, and repair at 666 ps takes SLVT wherever it gains a little: the
+# first layouts of release 2.0 had 25.4%. SLVT cells whose outputs all keep
+# more than 40 ps of setup slack at SS go back to the LVT cell of the same
+# footprint, so the wires stay, in rounds of 500 with the slack timed again in
+# between, until a fifth of the logic cells is SLVT or none is left with room.
+proc threshold_recovery {} {
+  set db [ord::get_db]
+  set logic 0
+  set slvt_cells 0
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master getType] ne "CORE" && ![string match CORE_TIE* [$master getType]]} continue
+    if {[string match DECAP* $name] || [string match FILL* $name]} continue
+    incr logic
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt_cells
+      if {![$inst isDoNotTouch] && ![$inst isFixed]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set target [expr {int(0.20 * $logic)}]
+  set swapped 0
+  while {$slvt_cells - $swapped > $target} {
+    set ranked {}
+    foreach inst $candidates {
+      if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} continue
+      set worst ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      if {$worst ne "" && $worst > 40.0} {
+        lappend ranked [list $worst $inst]
+      }
+    }
+    set round 0
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      if {$round == 500 || $slvt_cells - $swapped <= $target} break
+      set inst [lindex $entry 1]
+      set lvt [$db findMaster [regsub {_SL$} [[$inst getMaster] getName] {_L}]]
+      if {$lvt eq "NULL"} continue
+      $inst swapMaster $lvt
+      incr round
+      incr swapped
+    }
+    if {$round == 0} break
+  }
+  puts [format "eco: %d of %d SLVT cells back to LVT, %.1f%% of %d logic cells left SLVT" $swapped $slvt_cells \
+    [expr {100.0 * ($slvt_cells - $swapped) / $logic}] $logic]
+}
+
 # ends that still fail on the routed parasitics, the recursion's within its margin
 source [file dirname [info script]]/margins.tcl
 recursion_margin_on
@@ -130,13 +188,17 @@ if {$setup_ends + $hold_ends + [llength $strays] > 0} {
   check_placement
   global_connect
 
+  recursion_margin_on
+  threshold_recovery
+  recursion_margin_off
   write_db $::env(RESULTS_DIR)/eco/smd_slice.odb
   write_def $::env(RESULTS_DIR)/eco/smd_slice.def
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(RESULTS_DIR)/eco/smd_slice.spef
   read_spef $::env(RESULTS_DIR)/eco/smd_slice.spef
 } else {
-  # nothing to mend: the routed layout goes on as it is
+  # nothing to mend: the routed layout goes on as it is, but for thresholds
+  threshold_recovery
   recursion_margin_off
   if {[file exists $report_dir/route_drc.rpt]} {
     set drc_markers [regexp -all {violation type} [read [open $report_dir/route_drc.rpt]]]
