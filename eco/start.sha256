@@ -1,1 +1,1 @@
-d274b8eaf16c9146f6035aa3c268eb820e5be342509b4b5d5b8dff6f81a5507a  smd_slice.def
+1bff2f111974f139bc561316e0c86cd449f49d1635e5a45cee61bf20cb34e0c0  smd_slice.def
