@@ -258,8 +258,8 @@ Release 1.4 judges power and drop at full rate and adds two M5 pairs to each eng
    * - G1
      - A spare flip-flop may join only a chain of the shortest length, and release 1.4's four chains of 787 flip-flops lie west of x = 177 um. 14 of the 47 spare flip-flops are more than 25 um from any of their links; ``spare_09_sdfh`` at (218.1, 14.6) is 102.5 um from the nearest, so a change would add about 200 um of scan wire.
      - medium
-     - The stage stops and names the distance when the nearest link of a shortest chain is beyond the spares' reach of 25 um, as it does for cells. The short chains stay where the tree order cuts them, which the integration notes give as a limit of the spare flip-flops.
-     - A scratch change with ``spare_09_sdfh`` on release 1.4's layout stopped at 102.5 um (run 14). Not covered: spreading the short chains over the die.
+     - The stage stops and names the distance when the nearest link of a shortest chain is beyond the spares' reach of 25 um, as it does for cells. In release 1.4 the short chains stayed where the tree order cut them; release 2.0 chooses them by the spares' places (smd_slice specification, section Scan and test).
+     - A scratch change with ``spare_09_sdfh`` on release 1.4's layout stopped at 102.5 um (run 14). Release 2.0: the clock tree stage chooses which chains are the shorter ones so that every spare flip-flop has a flop of one within 25 um (9.4 um at most on release 2.0's layout), and the same scratch change joined chain 7 2.0 um away (run 17).
    * - G2
      - The eastern VSS strap of each channel overlaps the inverse codebook below the row by 4 nm (37.188 to 37.308 um against the codebook's edge at 37.304 um in channel 0), and the grid generator cuts it from y = 15.1 to 59.4 um. It has 10 via stacks to M8 instead of 14 and misses the VSS stripe below the row, so only the western strap of each channel reaches it.
      - low
@@ -280,7 +280,7 @@ Release 1.4 judges power and drop at full rate and adds two M5 pairs to each eng
 Speed grade
 -----------
 
-Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, section Speed grades). The plan of the grade and its limits were read before they were fixed (F1 to F5). The architecture change that follows from it, the subtractions of the shell recursion moved into the read cycle and a further stage in the demap lanes, was then read against the requirements, the changed specification and interface, and the RTL of release 1.4 by a reviewer who had no part in it, by reading alone (V1 to V4).
+Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, section Speed grades). The plan of the grade and its limits were read before they were fixed (F1 to F5). The architecture change that follows from it, the subtractions of the shell recursion moved into the read cycle and a further stage in the demap lanes, was then read against the requirements, the changed specification and interface, and the RTL of release 1.4 by a reviewer who had no part in it, by reading alone (V1 to V4). The further demap stage met timing but took 2.8 mW and put both grades over the power goal, so the lanes went back to seven stages with the first minimum stage taken from one level of comparisons. That revision was read the same way by another reviewer against release 1.4's tree, the eight-stage version and the documents (W1 to W7).
 
 .. list-table::
    :header-rows: 1
@@ -295,37 +295,37 @@ Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, se
      - Port budgets as shares of the period give 268, 300 and 366 ps outside at 666 ps, so a north path closed inside to 377 ps arrives at 285 + 377 + 21 = 683 ps against the FEC's stated 285 ps.
      - high
      - The grade keeps the budgets in picoseconds (285, 320 and 390 ps), which leaves 360, 325 and 255 ps inside.
-     - Sign-off's port budgets and slack in the grade's configuration.
+     - Sign-off's port budgets and slack in the grade's configuration: passed in run 18.
    * - F2
      - A frame's first decision uses the root word, read long before the frame, so with the subtractions ahead of the read register position 0 keeps subtraction, select and address in one cycle (-25 ps), or takes a cycle and breaks the transmit latency of 36 cycles.
      - high
      - Position 0's differences are formed in the dispatch cycle from the registered beat 0 and the root word (with V1 for a frame dispatched in its own slot).
-     - The locked testbench's exact transmit latency in every run, a replacement frame after a misplaced first beat (``errors``), and the recursion check on the dispatch path.
+     - The locked testbench's exact transmit latency in every run, a replacement frame after a misplaced first beat (``errors``), and the recursion check on the dispatch path: all passed, the dispatch path at +36.7 ps at 666 ps and +79.7 ps at 709 ps (run 17).
    * - F3
      - The recursion check starts at the operand registers, and after the change the subtractions lie between the table and those registers, outside it.
      - medium
      - The check and the recursion report time the read half, the decision half and the dispatch path.
-     - The recursion check by path, engine and context at each grade, seen failing on an end point group that matches nothing.
+     - The recursion check by path, engine and context at each grade, seen failing on a misspelt end point pattern and on a limit of 20 ps that engines 2 and 3 missed; on the release layout read, decision and dispatch keep +30.6, +17.2 and +36.7 ps at 666 ps (run 17).
    * - F4
      - A new layout takes away release 1.4's ECO start, and the LLRs may come one cycle later.
      - medium
-     - Release 2.0's DEF becomes the ECO start; the interface document and the integration notes give the receive latency.
-     - The metal-only stage run once on release 2.0's DEF with a scratch change, and the receive latency measured in simulation.
+     - Release 2.0's DEF becomes the ECO start; the interface document and the integration notes give the receive latency, which stays at 9 cycles with the revision (W rows).
+     - The metal-only stage ran on release 2.0's DEF with a scratch change that was not kept (the spare flip-flop of cluster 09 joined chain 7 2.0 um away, 7 nets routed, no DRC marker), and ``make check-rx-latency`` passes at 9 cycles (run 17).
    * - F5
      - The cell ceiling of 160,000 cannot fail on a design of about 47,000 synthesized cells.
      - low
      - None: the ceiling is twice the specification's estimate, as in the limits of 1.41 GHz.
-     - The cell counts of each run record.
+     - The cell counts of each run record: 46,816 synthesized cells in release 2.0.
    * - V1
      - A frame dispatched in its own context's slot has no free operand registers in its dispatch cycle: in sustained traffic engine 0's context B frame is dispatched at t + 17, when context A's read of ``T[8][w]`` fills them for A's decision at t + 18. Either A's ring or B's first decision would be wrong, for every second frame of each engine.
      - high
      - Such a frame forms its differences one cycle later, in its context's read cycle, from the context's index register and the root word, which the read cycle takes in place of ``rd_out`` at position 0. The select comes from registered state, not from the dispatch request.
-     - The workload run, bit-exact, with about 500 such frames while the other context is busy, and the ``errors`` run's replacement frames.
+     - The workload run, bit-exact, with about 500 such frames while the other context is busy, and the ``errors`` run's replacement frames: all nine runs pass.
    * - V2
      - Three paths of the recursion escape the three groups as first written: the context index registers through the subtractions into the operand registers, the dispatch handshake from the engine's state through tx_frame_in's dispatch request into the operand registers' clock gate (engine 3 sits about 150 um from tx_frame_in), and the operand registers' clock gates in the read half and the dispatch path.
      - medium
      - The read half also starts at the context index registers and the root word, the dispatch path also at tx_frame_in's dispatch registers and the engine's state, and both end at the operand registers and their clock-gate enables.
-     - The recursion check and the recursion report by path at both grades.
+     - The recursion check and the recursion report by path at both grades: passed (run 17).
    * - V3
      - The Units table still named a seven-stage demapper, the Power section gave one power window, the Metal-only ECO section named release 1.4's DEF as the start, and the waiting last decision's second read of ``T[15][w]`` was no longer described.
      - low
@@ -336,3 +336,40 @@ Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, se
      - low
      - The Makefile sets ``PERIOD_PS`` to 666 for the flow and gives each own check and view its grade's period.
      - ``make`` from a clean checkout in CI, and the own checks at both grades.
+   * - W1
+     - The Power section still said that release 2.0's receive latency moved the LLR stream by one cycle, against the Receive latency section's 9 cycles.
+     - low
+     - The sentence was taken out.
+     - Reading of the specification.
+   * - W2
+     - The Demapper paragraph named 1,024 flip-flops for the eight-stage version, which added 1,108 (1,024 minima, the carried level codes and a valid) and four clock gates, and cited a run record not yet written.
+     - low
+     - The figure reads 1,108, and run 17 records the eight-stage version's power.
+     - Reading of the specification and runs/17.
+   * - W3
+     - This section described only the eight-stage change: F4's fix expected a later LLR stream, V3 named the seven-stage text as the stale one, and the integration notes gave no receive latency.
+     - low
+     - This section and F4 describe the revision, and the integration notes give the receive latency.
+     - Reading of this document and the integration notes.
+   * - W4
+     - runs/16 closed with the stage split as the change that the receive latency pays for.
+     - low
+     - The paragraph names the single compare level.
+     - Reading of runs/16.
+   * - W5
+     - No test covers the receive latency: the eight-stage commit moved it from 9 to 10 cycles and every bench run passed, since the locked testbench checks only the transmit latency.
+     - medium
+     - An own check measures every beat's latency from the sample handshake to the LLR handshake.
+     - ``make check-rx-latency``, seen failing on the eight-stage RTL (10 cycles).
+   * - W6
+     - The revision's timing and power were not measured when it was read: stage 4 goes from 28 to 48 distinct 16-bit comparisons a lane (72 if none are shared), and every metric bit from 2 comparator and 2 select loads to 6 and 3.
+     - medium
+     - Measured on the routed layout: timing and full-rate power of the revision are in run 17.
+     - Runs 17 and 18.
+   * - W7
+     - The comment on ``minimum4`` was three sentences of rationale.
+     - low
+     - Shortened to one label.
+     - None; style is not checked.
+
+The reviewer of W1 to W7 also worked through the index sets of the twelve minima for every ``i`` against release 1.4's tree, every ordering and tie of four values in ``minimum4``'s one-hot select, and the valid chain, stall, busy and drain of the lanes, and found no fault there.

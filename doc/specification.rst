@@ -33,21 +33,21 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of release 1.4 holds 46,435 cells and 12,604 registers, and the placed block holds the cells below (run 15 in runs/, the release run of release 1.4; run 11 of release 1.2 beside it). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of release 2.0 holds 46,816 cells and 12,616 registers (release 1.4: 46,435 and 12,604), and the placed block holds the cells below (run 18 in runs/, the release run of release 2.0; run 15 of release 1.4 beside it). Fill and decap cells are not counted.
 
 =================================================== ======== ========
-cells                                               run 15   run 11
+cells                                               run 18   run 15
 =================================================== ======== ========
-logic, from synthesis and its remapping by repair   46,403   47,435
-repair buffers                                      3,703    3,639
-port buffers                                        1,380    881
-hold delay cells                                    3,930    4,137
-clock tree buffers                                  1,982    1,899
+logic, from synthesis and its remapping by repair   47,829   46,403
+repair buffers                                      3,818    3,703
+port buffers                                        596      1,380
+hold delay cells                                    4,364    3,930
+clock tree buffers                                  1,758    1,982
 codeword repeaters                                  512      512
-spare cells                                         658      658
+spare cells                                         672      658
 taps and end caps                                   9,711    9,711
 SRAM macros                                         16       16
-placed in all                                       68,295   68,888
+placed in all                                       69,276   68,295
 =================================================== ======== ========
 
 Release 1.3's metal-only ECO (run 13) changed no cell of run 11. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
@@ -172,6 +172,10 @@ Clocking
 
 The tree is built with its wires estimated on M5, of buffers that the builder sizes to their loads from BUFx4, BUFx6f, BUFx8 and BUFx12, with a BUFx12 at the root. Release 1.1's tree was BUFx12 throughout, whose internal power was 3.9 mW at TT, while a leaf of 16 flip-flop clock pins needs no more than a BUFx4 or BUFx6f. A leaf of clock gates, whose clock pins are four times a flip-flop's, takes a larger buffer (run 11 has 861 BUFx4, 543 BUFx6f, 5 BUFx8 and 70 BUFx12 leaves). A leaf buffer drives at most 16 sinks within 30 um. Larger leaves reached across the SRAM row and came up to 22 ps later once routed than their estimate. Each SRAM's clock gate drives one BUFx12 that the builder puts on the gated net, and that drives the macro's 25 fF clock pin. The clock tree stage stops if an SRAM's clock pin has no buffer ahead of it, since the ICGx1 alone would give it a slew of 385 ps at SS. The SRAM is balanced with the registers of its own engine or lane (within 25 ps). A leaf whose registers the builder left more than 13 ps ahead of the mean gets one BUFx4 ahead of it, which adds about 26 ps. An SRAM clock pin left more than 12 ps ahead of its own unit's registers gets one BUFx12 ahead of it, which adds about 22 ps, since an early SRAM clock takes its time out of the recursion's margin. A BUFx4 there, driving the wire to the macro's pin, made three SRAMs 26 to 30 ps late instead. Run 11 has seven leaf trims and no SRAM trim. After the tree is built, its cells, the clock gates and the registers that a clock gate drives directly are fixed in place, because timing repair in later stages moves cells off sagging supply rails and would lengthen clock wires.
 
+Each demap lane's ten clock gates (nine stage gates and the valid register's) hang on one BUFx12 of their own, placed at their mean place before the tree is built. The lanes' worst paths run between stages behind different gates, and without that buffer their clock paths parted near the root, so the 5% derates counted over nearly the whole insertion delay: in release 1.4 the capture clock of those paths came 42 to 58 ps before their launch clock. Behind one buffer they share the clock down to it, which raised the removed pessimism on the 400 worst lane paths from 14.7 to 22.3 ps (run 17). The branch adds a buffer level, so every register's clock comes about 30 ps later than without it.
+
+A clock gate is clocked ahead of its registers by the delay of the tree below it, so a gate whose enable comes from a port leaves that port little time: 143 to 165 ps ahead for gates of 48 to 64 flip-flops, with 64 ps of setup at SS. The codeword bus's stage 1 therefore has gates of 16 flip-flops, with one buffer below each, which ``pass_west_valid`` reaches with room at 666 ps (run 17). The three ready inputs (``dsp_symbol_ready``, ``fec_llr_ready``, ``fec_rx_ready``) keep release 1.4's gates, whose enables they reach with less room.
+
 The port budgets are then read again from the mean clock arrival. The flow's clock group report gives these figures on the routed and extracted layout of run 11 in runs/ (commit ``0599e15``):
 
 ====== ====================== =========================== ============================
@@ -281,7 +285,7 @@ TIEHIx1   1     constant 1 for a fix, otherwise open
 
 Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and joins it to a chain by metal alone: one link of a nearby chain is cut, the flip-flop takes that link's SI and drives the next flip-flop's SI, and its SE moves from the tie cell to the nearest ``scan_enable`` branch. The chain taken is one of the shortest, so the chains stay balanced within one flip-flop. A spare clock gate put to use has its SE moved to ``scan_enable`` in the same way, so that shift still reaches its registers. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch, since the tree builder is known to stop at a dont_touch flip-flop whether or not it is clocked. It drives nothing, so repair leaves it in place, and every spare cell is still present in the final layout. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
 
-The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
+The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. Release 2.0's placement gives 48 clusters and 672 cells by the same rule. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
 
 After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a gate inserted on a path from a spare 12 um away adds about 20 ps of wire there and back, before its own delay. The recursion's 15 ps of slack therefore covers resizing and swaps on its own cells, and a gate inserted on it only from a cluster within about 8 um. The clusters in the engine channels stand about 25 um apart, so that reach covers some 40% of a channel. No cluster is placed at the recursion logic itself.
 
@@ -297,7 +301,7 @@ LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the c
 Metal-only ECO stage
 --------------------
 
-A change that must keep every cell's master and place, fill included, is made by metal alone on the spare cells. The stage (``make metal-eco``, flow/metal_eco.tcl) works on the routed database of ``build/flow/eco``, stops unless its DEF has the hash in eco/start.sha256 (release 1.4's), and writes ``build/flow/metal_eco``. The change itself is a script in eco/ (``eco/metal_*.tcl``), and the stage stops when there is none. Release 1.3's change, the sequence bit on ``fec_rx``, was made this way on release 1.2's layout (commit ``910ef2f``); release 1.4 holds it in its RTL.
+A change that must keep every cell's master and place, fill included, is made by metal alone on the spare cells. The stage (``make metal-eco``, flow/metal_eco.tcl) works on the routed database of ``build/flow/eco``, stops unless its DEF has the hash in eco/start.sha256 (release 2.0's), and writes ``build/flow/metal_eco``. The change itself is a script in eco/ (``eco/metal_*.tcl``), and the stage stops when there is none. Release 1.3's change, the sequence bit on ``fec_rx``, was made this way on release 1.2's layout (commit ``910ef2f``); later releases hold it in their RTL. A change to a layout of release 1.4 starts from release 1.4's commit, whose eco/start.sha256 is that layout's DEF.
 
 A change is mapped by hand onto the spares, since a metal-only change can use only what the clusters hold. It finds the nets it joins by the registers' names and reconnects pins with the stage's own procedures. Each group of cells takes the nearest cluster that holds all its functions free within 25 um of an anchor point, counted at the cluster's tie-low cell. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used, because the sign-off command counts a tie cell with an open output as no cell and would count one added. A spare flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone, and joins one of the shortest chains at the link nearest to it (section Spare cells). A spare buffer can delay its scan input where its leaf is earlier than that of the flip-flop before it.
 

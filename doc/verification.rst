@@ -332,6 +332,27 @@ Release 1.4
 
 Release 1.4 keeps release 1.3's function and its locked testbench. label_in writes its store count's next value as a select on ``start`` and ``frame_taken`` instead of an add (smd_slice integration notes, section Views); the two forms are equal for every value of the count, and sign-off's ``equiv`` and ``rtl`` checks prove the routed netlist equal to that RTL. In run 15 all nine bench runs passed on the RTL and the netlists, coverage stayed at 100% of lines and 99.6% of branches, and the default draw gave 30 of 30 and 19 of 20, the survivor being the ``tx_frame_in`` slot gate listed above. Draws 1 to 4 were not run again for this release.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.3's function and the locked testbench, and is signed off at 709 and 666 ps. Its RTL changes the timing of three units: shell_engine forms the three differences in the read cycle (the subtractions move ahead of the operand registers, and a frame's first decision takes its differences from the dispatch cycle, or from the context's read cycle when it is dispatched in its own slot), demap_lane takes the first minimum stage from one level of comparisons, and pass_through gates stage 1 in groups of 16 flip-flops. No port transfer moves: a copy of the bench that dumped every port in every cycle gave the same trace on the new shell_engine as on release 1.4's in all nine runs, the transmit latency stays 36 cycles in every workload frame, and ``make check-rx-latency`` measures 9 cycles from every sample beat to its LLR beat.
+
+The configuration of each grade runs the bench at its own clock (``+period_ns`` of 0.709 and 0.666 ns), and CI runs the lock, design and bench checks of both. On the release RTL the default draw catches 30 of 30 mutants over all modules and 20 of 20 in control logic, and the runs reach 100% of the lines (664 of 664) and of the branches (244 of 244); the ``root_loaded`` register, whose hold arm was the one branch not reached before, is gone. The draws of seeds 1 to 4 were run again:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      20 of 20
+1       30 of 30      19 of 20
+2       27 of 30      19 of 20
+3       28 of 30      19 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+Every survivor is one listed in section Coverage and mutants or in section Release 1.3: ``roots_ready`` (draws 1 and 2), ``engine_idle`` (2 and 3), the SRAM write data bit and the part-select offset (2), the header gate on the inverted clock and the slot gate of ``tx_frame_in`` (3). None lies on the changed logic.
+
+A first version of the demap change added an eighth register stage between the two minimum levels. It passed every bench run with the receive latency at 10 cycles, since the locked testbench checks transfers and the transmit latency only; ``make check-rx-latency`` fails on it. A copy of that version whose lane ``busy`` left out the new stage also passed all nine runs, so a drain that ends with a beat in that stage is not caught by the bench; the released lanes have no such stage.
+
 Running
 -------
 

@@ -21,6 +21,8 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 13    910ef2f release   +22.4     0         +5.8     0         0       9,382    13_release_1_3.rst
 14    647f222 sign-off  +10.1     0         +6.5     0         0       9,297    14_full_rate_grid.rst
 15    e784e58 release   +10.1     0         +6.5     0         0       9,297    15_release_1_4.rst
+16    e784e58 routed    -36.3     -14,732   +6.5     0         0       9,297    16_grade_cause.rst
+17    00777d8 routed    +8.9      0         +6.9     0         0       9,532    17_grade_closure.rst
 ===== ======= ========= ========= ========= ======== ========= ======= ======== ===================
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
