@@ -3,10 +3,49 @@ smd_slice integration notes
 
 smd_slice is delivered as a flat hard macro on ASAP7: a rectangle of 233.28 x 155.52 um with its signal pins on M5, M6 and M7 at the four edges, one clock, one supply pair on M9 straps and 16 SRAM macros inside. The top instantiates it as a block, clocks it on ``clk`` and feeds its grid over the block's M9 straps. The ports and their protocols are given in the smd_slice interface document. These notes give what the top needs beyond that: the outline and pins, the clock, the port budgets, the supplies, reset and configuration, scan, power and the views.
 
-The figures are those of release 1.4 from run 15, a clean build of commit ``e784e58``, and from the views committed under ``views/``, which are the files that the build of that commit writes from its layout. Sign-off of run 15 passed at the release bar, and so did every one of the project's own checks, the views readback included. Where a figure is that of an earlier release, the text says so.
+The figures are those of release 2.0, from ``make record`` on the release layout (run 17) and the views committed under ``views/``, which are the files that the build writes from that layout; run 18, a clean build, gave the same layout. Sign-off passed at both grades. The views readback misses its 5 ps bound at one port in mode shift (section Views). Where a figure is that of an earlier release, the text says so.
 
 Changes in release 2.0
 ----------------------
+
+Release 2.0 is the same slice closed at 666 ps, and one layout serves two grades: 1.41 GHz (709 ps) against the specification's limits and 1.5 GHz (666 ps) against the grade's, both at SS, 0.63 V, 100 C. The LEF abstract is the same file as in releases 1.1 to 1.4, so either grade drops into the same top. The function is release 1.3's at every port, with the same transfers, a transmit latency of 36 cycles and a receive latency of 9 cycles, from the handshake of a sample beat on ``dsp_sample`` to that of its LLR beat on ``fec_llr`` with ``fec_llr_ready`` high (interface document, section Flow control and throughput). The port budgets are the same picoseconds at both grades (285, 320 and 390 ps), so at 666 ps the block keeps 360, 325 and 255 ps inside.
+
+Inside, the shell engines form their three differences in the read cycle, the demap lanes take their first minimum stage from one level of comparisons, the codeword bus's stage 1 has clock gates of 16 flip-flops, each demap lane's clock gates hang on one buffer of their own, and the chains are cut so that every spare flip-flop has a link of a shortest chain within 25 um (smd_slice specification, sections Shell recursion, Demapper, Clocking, Scan and test). The layout, the clock tree and every port figure are new.
+
+Both grades are signed off on the same build (runs 17 and 18). Power and drop are at TT over each grade's sustained traffic, the bench clocked at the grade's period; the SRAM figures rest on the kit's typical-only views and are estimates.
+
+================================================== ================== ================== ==================
+figure                                             release 1.4,       release 2.0,       release 2.0,
+                                                   709 ps             709 ps             666 ps
+================================================== ================== ================== ==================
+setup slack at SS, mode func                       +10.1 ps           +48.8 ps           +5.8 ps
+hold slack at FF                                   +6.5 ps            +6.7 ps            +6.7 ps
+shell recursion, worst of its three paths (report) +20.1 ps           +68.5 ps           +25.5 ps
+power, SRAMs at their views' energy                115.0 mW           116.8 mW           124.2 mW
+SRAMs at their views' energy                       62.1 mW            62.2 mW            66.1 mW
+power goal, SRAMs at the requirements' figures     68.1 mW (72.0)     69.8 mW (72.0)     74.3 mW (76.6)
+static drop, VDD / VSS                             1.91% / 2.06%      2.45% / 2.29%      2.61% / 2.44%
+================================================== ================== ================== ==================
+
+Release 1.4's recursion figure is its decision half, the only path its report timed. The drop rose with the full-rate power at each clock and with the new placement, and stays under the 3% per rail at both grades on release 1.4's grid. Power over the whole workload run was not measured for release 2.0.
+
+The clock tree is new, with one more buffer level ahead of each demap lane's gates (smd_slice specification, section Clocking), so the tree is later than in release 1.4 while its skew is about the same:
+
+================================================ ================== ==================
+figure, SS / FF                                  release 1.4        release 2.0
+================================================ ================== ==================
+``clk`` pin capacitance                          14.70 / 14.93 fF   11.59 / 11.82 fF
+mean register arrival (sign-off)                 299.6 / 174.2 ps   338.0 / 195.1 ps
+register skew at SS (sign-off)                   37.9 ps            36.4 ps
+port registers from the mean (sign-off)          17.67 ps           13.28 ps
+clock slew at TT (sign-off)                      32.3 ps            36.8 ps
+worst input setup time                           46.81 / 15.58 ps   -7.12 / -15.61 ps
+worst input hold time                            237.50 / 144.97 ps 265.79 / 158.01 ps
+latest output delay                              590.81 / 338.71 ps 590.70 / 348.73 ps
+earliest output delay                            338.89 / 199.78 ps 393.55 / 224.52 ps
+================================================ ================== ==================
+
+Every arc of the models counts from the ``clk`` pin, so nearly every port figure moved with the new tree and placement: 6,571 of the 6,728 figures of mode func by more than 2 ps. runs/port_moves_1_4_to_2_0.tsv lists each of them with its release 1.4 and release 2.0 value, from the views readback's flat figures of release 1.4's layout (rebuilt from commit ``e784e58``) and of release 2.0's, and the table below gives them by port group. A negative move means an earlier arrival or a smaller setup or hold time. A top built on the release 1.4 models must time again with those of release 2.0. The models serve both grades, since no arc depends on the period; the constraint views of mode func come for each grade. The abutment hold bound is now 19.9 ps (section Port budgets).
 
 .. port moves start: generated by flow/port_moves.py from the views readback's flat figures, do not edit by hand
 
@@ -158,7 +197,7 @@ latest output delay                              562.87 / 314.78 ps 590.81 / 338
 earliest output delay                            333.05 / 190.58 ps 338.89 / 199.78 ps
 ================================================ ================== ==================
 
-Every arc of the models counts from the ``clk`` pin, so nearly every port figure moved with the new tree and placement: 5,760 of the 6,728 figures of mode func by more than 2 ps. runs/port_moves_1_3_to_1_4.tsv lists each of them with its release 1.3 and release 1.4 value, and the table below gives them by port group. A negative move means an earlier arrival or a smaller setup or hold time. A top built on the release 1.3 models must time again with those of release 1.4. The SDC views count the budgets from other reference registers (section Views), and the abutment hold bound is now 13.8 ps (section Port budgets).
+Every arc of the models counts from the ``clk`` pin, so nearly every port figure moved with the new tree and placement: 5,760 of the 6,728 figures of mode func by more than 2 ps. runs/port_moves_1_3_to_1_4.tsv lists each of them with its release 1.3 and release 1.4 value, and the table below gives them by port group. A negative move means an earlier arrival or a smaller setup or hold time. A top built on the release 1.3 models must time again with those of release 1.4. The SDC views counted the budgets from other reference registers, and the abutment hold bound was 13.8 ps.
 
 .. release 1.4's port moves, generated by flow/port_moves.py from the views readback's flat figures of runs 13 and 15
 
@@ -505,18 +544,18 @@ pass_west_valid       M6     west  y 141.584
 Clock
 -----
 
-``clk`` enters on M5 in the middle of the south edge and drives a tree of BUFx4 to BUFx12 cells, each sized to its load, to the 12,604 flip-flops, the clock gates and the 16 SRAMs. Each SRAM is clocked through a clock gate of its own and one BUFx12 behind it. The spare flip-flops are not clocked. The timing models give the pin's load and the tree's insertion delay, the earliest register's early arrival and the latest register's late arrival, at a clock slew of 0 ps:
+``clk`` enters on M5 in the middle of the south edge and drives a tree of BUFx4 to BUFx12 cells, each sized to its load, to the 12,616 flip-flops, the clock gates and the 16 SRAMs. Each SRAM is clocked through a clock gate of its own and one BUFx12 behind it, and each demap lane's ten clock gates hang on one BUFx12 of their own. The spare flip-flops are not clocked. The timing models give the pin's load and the tree's insertion delay, the earliest register's early arrival and the latest register's late arrival, at a clock slew of 0 ps:
 
 ========================================= ============ ============
-figure (views of run 15)                  SS           FF
+figure (views of release 2.0)             SS           FF
 ========================================= ============ ============
-``clk`` pin capacitance                   14.70 fF     14.93 fF
-insertion delay, earliest register        258.7 ps     153.3 ps
-insertion delay, latest register          310.4 ps     181.3 ps
-mean register arrival (sign-off, run 15)  299.6 ps     174.2 ps
+``clk`` pin capacitance                   11.59 fF     11.82 fF
+insertion delay, earliest register        299.1 ps     175.7 ps
+insertion delay, latest register          348.9 ps     203.0 ps
+mean register arrival (sign-off)          338.0 ps     195.1 ps
 ========================================= ============ ============
 
-Sign-off of run 15 found a register skew of 37.9 ps at SS, every port register within 17.67 ps of the mean arrival, and a clock slew of 32.3 ps at TT (run 13: 56.5 ps, 20.85 ps and 51.6 ps).
+Sign-off found a register skew of 36.4 ps at SS, every port register within 13.28 ps of the mean arrival, and a clock slew of 36.8 ps at TT, at both grades (release 1.4: 37.9 ps, 17.67 ps and 32.3 ps).
 
 Every arc of the timing models counts from the edge at the ``clk`` pin, with the block's clock tree delay inside. OpenSTA subtracts the tree delay again while the top's clock is ideal, so the models give the block's real port timing only with a propagated clock, once the top's tree is built. The top's tree should reach ``clk`` about one insertion delay ahead of the top's own registers that exchange data with the block, as it would a macro with a clock tree path.
 
@@ -525,28 +564,28 @@ Port budgets
 
 The port budgets of the smd_slice interface document count from the mean clock arrival at the block's port registers, not from the ``clk`` pin. The block's SDC sets each port delay against a reference register whose arrival is nearest that mean (``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``). Every port has a minimum delay of 0 ps.
 
-====================================== ============= ============ ======================
-ports                                  edge          max delay    left inside the block
-====================================== ============= ============ ======================
-``fec_*``                              north         285 ps       403 ps
-``dsp_*``, ``rst_n``, ``scan_*``       south         320 ps       368 ps
-``pass_*``                             west, east    390 ps       298 ps
-====================================== ============= ============ ======================
+====================================== ============= ============ ============== ==============
+ports                                  edge          max delay    inside, 709 ps inside, 666 ps
+====================================== ============= ============ ============== ==============
+``fec_*``                              north         285 ps       403 ps         360 ps
+``dsp_*``, ``rst_n``, ``scan_*``       south         320 ps       368 ps         325 ps
+``pass_*``                             west, east    390 ps       298 ps         255 ps
+====================================== ============= ============ ============== ==============
 
-What is left inside is the period less the budget and the setup uncertainty of 21 ps. The block's own times at its pins, from the clock edge at ``clk``, with the 5% derates and without uncertainty, are the following. These come from OpenSTA on the final netlist with sign-off's parasitics, as the views readback times them.
+What is left inside is the period less the budget and the setup uncertainty of 21 ps. The budgets are the same picoseconds at both grades, since the neighbours' clock-to-output delays and wires do not shrink with the clock. The block's own times at its pins, from the clock edge at ``clk``, with the 5% derates and without uncertainty, are the following. These come from OpenSTA on the final netlist with sign-off's parasitics, as the views readback times them.
 
 ======================================= ============ ============
-worst figure over the ports (run 15)    SS           FF
+worst figure over the ports (2.0)       SS           FF
 ======================================= ============ ============
-input setup time                        46.81 ps     15.58 ps
-input hold time                         237.50 ps    144.97 ps
-output delay, latest                    590.81 ps    338.71 ps
-output delay, earliest                  338.89 ps    199.78 ps
+input setup time                        -7.12 ps     -15.61 ps
+input hold time                         265.79 ps    158.01 ps
+output delay, latest                    590.70 ps    348.73 ps
+output delay, earliest                  393.55 ps    224.52 ps
 ======================================= ============ ============
 
-The hold times are large because the block's tree delays its registers' clock by about 300 ps at SS. They are met by a top whose tree leads the block's ``clk`` pin as described under Clock. The setup and hold checks of the timing models already include the block's derates. Their delay arcs do not, and take the top's derates, so the top must set the same 5% cell and net derates as the block's SDC.
+The hold times are large because the block's tree delays its registers' clock by about 340 ps at SS. They are met by a top whose tree leads the block's ``clk`` pin as described under Clock. The setup and hold checks of the timing models already include the block's derates. Their delay arcs do not, and take the top's derates, so the top must set the same 5% cell and net derates as the block's SDC.
 
-Slices placed side by side exchange the codeword bus pin to pin, from stage 2 of one slice into stage 1 of its east neighbour, with nothing of the top between them. Because every input has a minimum delay of 0 from the mean clock arrival of its port registers, the block meets hold for data that changes no earlier than that mean edge, and the minimum output delay of 0 keeps a slice's east outputs from changing before its own mean edge. The top must therefore keep the mean clock arrivals of abutted slices within the block's hold slack of each other. OpenSTA on the views of run 15 (the netlist, the minimum RC parasitics and the SDC view of mode func at FF) gives a hold slack of at least 13.8 ps at FF, the tightest corner, on every path from a ``pass_west_*`` port to its first register (the worst ends at ``u_pass_through.g_slice[3].west_stage[42]``), with the block's derates and its 8 ps of hold uncertainty included, and the same worst hold slack over the block as sign-off (6.46 ps). Release 1.2 gave 22.5 ps and release 1.1 14.0 ps. A slice's mean clock arrival may thus trail that of its west neighbour by at most 13.8 ps at FF.
+Slices placed side by side exchange the codeword bus pin to pin, from stage 2 of one slice into stage 1 of its east neighbour, with nothing of the top between them. Because every input has a minimum delay of 0 from the mean clock arrival of its port registers, the block meets hold for data that changes no earlier than that mean edge, and the minimum output delay of 0 keeps a slice's east outputs from changing before its own mean edge. The top must therefore keep the mean clock arrivals of abutted slices within the block's hold slack of each other. OpenSTA on the views of release 2.0 (the netlist, the minimum RC parasitics and the SDC view of mode func at FF) gives a hold slack of at least 19.9 ps at FF, the tightest corner, on every path from a ``pass_west_*`` port to its first register (the worst ends at ``u_pass_through.g_slice[5].west_stage[52]``), with the block's derates and its 8 ps of hold uncertainty included; the worst hold slack over the block in the same session is 6.67 ps. Release 1.4 gave 13.8 ps and release 1.2 22.5 ps. A slice's mean clock arrival may thus trail that of its west neighbour by at most 19.9 ps at FF, at either grade, since hold does not depend on the period.
 
 Supplies
 --------
@@ -578,67 +617,71 @@ Traffic must not start before every address that it reads has been written. Pack
 Scan
 ----
 
-The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 787 or 788 muxed-D flip-flops each (run 15). The chains are stitched again after the clock tree is built, leaf by leaf, so that most links join two flip-flops on one leaf buffer. ``scan_enable`` high shifts the chains and forces every clock gate open. The SRAMs and the 47 spare flip-flops are outside the chains. Four chains invert their data between ``scan_in`` and ``scan_out``. The layout is new, so a tester's patterns must be made again from release 1.4's netlist. Mode ``shift`` times ``clk`` at 10 ns (100 MHz) with ``scan_enable`` high, and ``scan_*`` ports keep the south edge's budget of 320 ps.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 788 or 789 muxed-D flip-flops each (release 2.0). The chains are stitched again after the clock tree is built, leaf by leaf, so that most links join two flip-flops on one leaf buffer, and the eight chains of 788 are chosen so that every spare flip-flop lies within 25 um of one of them. ``scan_enable`` high shifts the chains and forces every clock gate open. The SRAMs and the 48 spare flip-flops are outside the chains. Eight chains invert their data between ``scan_in`` and ``scan_out``. The layout is new, so a tester's patterns must be made again from release 2.0's netlist. Mode ``shift`` times ``clk`` at 10 ns (100 MHz) with ``scan_enable`` high at both grades, and ``scan_*`` ports keep the south edge's budget of 320 ps.
 
 The timing models of mode ``shift`` (``smd_slice_shift_SS.lib`` and ``smd_slice_shift_FF.lib``) time ``clk`` at 10 ns with ``scan_enable`` held high, with every port at its edge's budget (``scan_*`` at 320 ps). Their port arcs equal those of the models of mode ``func`` within 0.01 ps, because the kit's scan flip-flops keep their data arcs whatever ``scan_enable`` is. Neither mode has an arc for ``scan_enable``, which each holds constant.
 
 Power and IR drop
 -----------------
 
-Sign-off judges power and static drop at full rate, over the workload run's sustained traffic: cycles 5561 to 9532 (3943.1 to 6758.5 ns), in which all three output streams carry four symbols a cycle. ``make check-power-window`` derives that window from the run's log and holds the sign-off configuration to it. Over the whole run, table loads and drain included, ``signoff run signoff/smd_slice_whole_run.toml --only power,ir`` gives the same figures for the record. All figures are at TT and rest on the kit's typical SRAM views, so they are estimates.
+Sign-off judges power and static drop at full rate, over the workload run's sustained traffic at each grade's clock: cycles 5561 to 9532, 3943.1 to 6758.5 ns at 709 ps and 3704.0 to 6348.6 ns at 666 ps, in which all three output streams carry four symbols a cycle. ``make check-power-window`` derives each window from its grade's run log and holds the configuration to it. All figures are at TT and rest on the kit's typical SRAM views, so they are estimates.
 
 ================================================== ============= =============
-figure (run 15, TT)                                full rate     whole run
+figure (release 2.0, TT, full rate)                709 ps        666 ps
 ================================================== ============= =============
-block, sign-off (SRAMs at their views' power)      115.0 mW      59.4 mW
-SRAMs at their views' power                        62.1 mW       29.1 mW
-block less its SRAMs                               52.9 mW       30.3 mW
-block with the SRAMs at the requirements' figures  68.1 mW       45.5 mW
-static drop, VDD                                   1.91%         1.45%
-static drop, VSS                                   2.06%         1.30%
+block, sign-off (SRAMs at their views' power)      116.8 mW      124.2 mW
+SRAMs at their views' power                        62.2 mW       66.1 mW
+block less its SRAMs                               54.6 mW       58.1 mW
+block with the SRAMs at the requirements' figures  69.8 mW       74.3 mW
+power goal (at most)                               72.0 mW       76.6 mW
+static drop, VDD                                   2.45%         2.61%
+static drop, VSS                                   2.29%         2.44%
 ================================================== ============= =============
 
-The power goal is the full-rate power with the SRAMs at the requirements' figures, 1.4 mW for each 256x128 and 0.5 mW for each 256x32 macro, 15.2 mW in all (``power_full_rate_mw``, at most 72.0 mW): 68.1 mW. The views charge each macro 1.345 pJ for every clock edge, and each macro is clocked only in a cycle with an access, which at full rate is 93 to 100% of the cycles (the shell tables 93%, the codebooks and inverse tables nearly every cycle), so the clock gates save little there.
+The power goal is the full-rate power with the SRAMs at the requirements' figures, 1.4 mW for each 256x128 and 0.5 mW for each 256x32 macro, 15.2 mW in all at 1.41 GHz and 16.18 mW at 1.5 GHz (``power_full_rate_mw``). The views charge each macro 1.345 pJ for every clock edge, and each macro is clocked only in a cycle with an access, which at full rate is 93 to 100% of the cycles, so the clock gates save little there. Release 1.4 drew 115.0 mW at 709 ps (68.1 mW with the stated SRAM figures). Power over the whole workload run was not measured for release 2.0; release 1.4 gave 59.4 mW.
 
-The static drop is computed with ideal supplies at every one of the M9 pin straps, against a limit of 3% per rail, with the SRAMs at their views' energy, which is above the requirements' figures and so bounds their case. At full rate it is 1.91% on VDD (13.4 mV), worst at a clock leaf buffer in the lane columns (194.9, 45.6 um), and 2.06% on VSS (14.4 mV), worst in the north band above the SRAM row (116.5, 153.4 um). Release 1.3 gave 2.44% and 3.30% there, worst at the ends of the rails in the engine channels, which the two extra M5 pairs in each channel now feed (smd_slice specification, section Power). The top's drop down to the straps comes on top of the block's, and the 3% is the block's share.
+The static drop is computed with ideal supplies at every one of the M9 pin straps, against a limit of 3% per rail, with the SRAMs at their views' energy, which is above the requirements' figures and so bounds their case. The grid is release 1.4's. Release 1.4 gave 1.91% and 2.06% at 709 ps; release 2.0 draws about 1.8 mW more at 709 ps and 9 mW more at 666 ps, and its new placement moved the worst VDD point. The top's drop down to the straps comes on top of the block's, and the 3% is the block's share.
 
 Views
 -----
 
-``make views`` writes every view of release 1.4 into ``build/flow/views`` from the final layout (``build/flow/eco``) and its GDS. Each view that has a comment syntax begins with lines that name it and say that ``make views`` generated it. ``make check-views`` reads them back as the top will. The LEF abstract and the four timing models of run 15 are also committed under ``views/``, the same files that ``make views`` wrote from that layout. The LEF abstract is release 1.1's file, unchanged.
+``make views`` writes every view of release 2.0 into ``build/flow/views`` from the final layout (``build/flow/eco``) and its GDS. Each view that has a comment syntax begins with lines that name it and say that ``make views`` generated it. ``make check-views`` reads them back as the top will. The LEF abstract and the four timing models of release 2.0 are also committed under ``views/``, the same files that ``make views`` wrote from its layout; the models serve both grades. The LEF abstract is release 1.1's file, unchanged.
 
-=========================== ========================================================================
-file                        content
-=========================== ========================================================================
-``smd_slice.gds``           layout of the gds target, with the kit's cell layouts; the kit's SRAMs
-                            have no layout of their own, so their 16 instances are empty cells
-``smd_slice.lef``           LEF abstract: outline, signal pins, VDD and VSS pins, cover of M1 to M8
-``smd_slice_SS.lib``        timing model at SS, 0.63 V, 100 C, maximum RC, mode func
-``smd_slice_FF.lib``        timing model at FF, 0.77 V, 0 C, minimum RC, mode func
-``smd_slice_shift_SS.lib``  timing model at SS, mode shift
-``smd_slice_shift_FF.lib``  timing model at FF, mode shift
-``smd_slice.v``             final netlist without fill, decap and tap cells
-``smd_slice_pg.v``          final netlist with supply pins, every instance included
-``smd_slice_maxrc.spef``    parasitics at maximum RC
-``smd_slice_minrc.spef``    parasitics at minimum RC
-``smd_slice_func_SS.sdc``   SDC of mode func at SS, the constraints of sign-off at that corner
-``smd_slice_func_FF.sdc``   SDC of mode func at FF
-``smd_slice_shift_SS.sdc``  SDC of mode shift at SS
-``smd_slice_shift_FF.sdc``  SDC of mode shift at FF
-``smd_slice_recursion.rpt`` worst setup slack of the shell recursion at SS by engine and context,
-                            and its worst paths
-=========================== ========================================================================
+=============================== ========================================================================
+file                            content
+=============================== ========================================================================
+``smd_slice.gds``               layout of the gds target, with the kit's cell layouts; the kit's SRAMs
+                                have no layout of their own, so their 16 instances are empty cells
+``smd_slice.lef``               LEF abstract: outline, signal pins, VDD and VSS pins, cover of M1 to M8
+``smd_slice_SS.lib``            timing model at SS, 0.63 V, 100 C, maximum RC, mode func
+``smd_slice_FF.lib``            timing model at FF, 0.77 V, 0 C, minimum RC, mode func
+``smd_slice_shift_SS.lib``      timing model at SS, mode shift
+``smd_slice_shift_FF.lib``      timing model at FF, mode shift
+``smd_slice.v``                 final netlist without fill, decap and tap cells
+``smd_slice_pg.v``              final netlist with supply pins, every instance included
+``smd_slice_maxrc.spef``        parasitics at maximum RC
+``smd_slice_minrc.spef``        parasitics at minimum RC
+``smd_slice_func_SS.sdc``       SDC of mode func at SS and 709 ps, the constraints of sign-off there
+``smd_slice_func_FF.sdc``       SDC of mode func at FF and 709 ps
+``smd_slice_shift_SS.sdc``      SDC of mode shift at SS, both grades
+``smd_slice_shift_FF.sdc``      SDC of mode shift at FF, both grades
+``smd_slice_1g5_func_SS.sdc``   SDC of mode func at SS at 666 ps, the 1.5 GHz grade
+``smd_slice_1g5_func_FF.sdc``   SDC of mode func at FF at 666 ps
+``smd_slice_recursion.rpt``     worst setup slack of the shell recursion at SS and 709 ps by path (read
+                                half, decision half, dispatch), engine and context, and its worst paths
+``smd_slice_1g5_recursion.rpt`` the same at 666 ps
+=============================== ========================================================================
 
 The parasitics are OpenROAD's extraction with the platform's rules, as sign-off makes them. The kit has one set of rules, so the maximum and the minimum RC file are the same. The layout tool's own extraction of run 07 gives 7% more capacitance in all, and 16% more on the median net. With that extraction the port figures of run 05 differed from sign-off's by up to 19 ps. Each timing model is written in a session of its own, with one corner loaded, from the SDC of its mode less its ``set_driving_cell`` lines, which the model writer would count into every port's arcs. The sessions of mode shift read the SEQ libraries with the clock gates' open-state condition taken off, as the SDC views' sessions do (below).
 
 The SDC views source nothing and call no command outside SDC, so the top reads them with the other views and the kit's libraries alone. Each is written by OpenSTA's ``write_sdc``, in an OpenROAD session of its own for one mode and one corner, after the block's SDC of that mode has been read on the final layout with its propagated clock tree and its parasitics. A view begins with a line that names the constraints file, the layout and the corner it was generated from, and a ``set_units`` line for its ps and fF. It keeps the clock, the uncertainty, the case analysis, the derates, the drivers and the loads, and gives each of the 3,364 port budgets, a maximum and a minimum for every port bit but ``clk`` and ``scan_enable``, with ``-clock clk -reference_pin`` on the clock pin of the register nearest the mean clock arrival at that corner. Both modes count from the same pins:
 
-====== ================================================================= ===========================================================
-corner reference pin, release 1.4 (run 15)                               release 1.3 (run 13)
-====== ================================================================= ===========================================================
-SS     ``g_shell[0].u_shell_engine.g_context[0].rings_q[0]$_DFF_P_/CLK`` ``u_label_in.g_entry[4].g_beat[1].header_q[1]$_DFF_P_/CLK``
-FF     ``u_label_in.g_entry[6].g_beat[2].fields_q[12]$_DFF_P_/CLK``      ``g_shell[0].u_shell_engine.root_count[59]$_DFF_P_/CLK``
-====== ================================================================= ===========================================================
+====== ================================================================= =================================================================
+corner reference pin, release 2.0, both grades                           release 1.4 (run 15)
+====== ================================================================= =================================================================
+SS     ``g_inverse[3].u_inverse_engine.over$_DFF_P_/CLK``                ``g_shell[0].u_shell_engine.g_context[0].rings_q[0]$_DFF_P_/CLK``
+FF     ``u_label_in.g_entry[3].g_beat[2].fields_q[35]$_DFF_P_/CLK``      ``u_label_in.g_entry[6].g_beat[2].fields_q[12]$_DFF_P_/CLK``
+====== ================================================================= =================================================================
 
 These are the pins of sign-off of each run, and each view holds, line for line, the constraints that sign-off read at its mode and corner, which sign-off records in ns. The pins are picked in OpenSTA, as at sign-off, because the layout tool's slightly different delays put other registers nearest the mean. In OpenSTA the kit's ICG cells pass no rising edge while ``ENA`` or ``SE`` is held at 1, so with the kit's SEQ libraries as they are, mode shift leaves the registers behind the clock gates untimed, and only 305 of release 1.2's 12,603 registers reached the mean at SS (run 11). Sign-off, and the sessions that write the SDC views, read the SEQ libraries with the condition ``(ENA) + (!ENA * SE)`` taken off the ``CLK`` to ``GCLK`` arc. A top that times mode shift in OpenSTA needs the same change to the libraries.
 
@@ -649,25 +692,27 @@ The models keep early and late clock-to-output times apart: each output arc has 
 ====== =========== ========== ========== ========== ============= ============== ===== =======
 corner figure      model (ps) block (ps) difference lowest margin highest margin ports failing
 ====== =========== ========== ========== ========== ============= ============== ===== =======
-SS     input setup 46.78      46.81      -0.03      -0.18         0.13           762   0
-SS     input hold  237.51     237.50     0.01       -0.05         0.79           762   0
-SS     output max  591.25     590.81     0.44       -0.04         0.71           920   0
-SS     output min  338.79     338.89     -0.10      -0.13         0.39           920   0
-FF     input setup 15.66      15.58      0.08       -0.12         0.10           762   0
-FF     input hold  144.97     144.97     -0.00      -0.09         0.26           762   0
-FF     output max  339.02     338.71     0.32       -0.01         0.52           920   0
-FF     output min  199.74     199.78     -0.04      -0.06         0.35           920   0
+SS     input setup -6.97      -7.12      0.15       0.00          0.30           762   0
+SS     input hold  265.64     265.79     -0.15      -0.26         0.14           762   0
+SS     output max  590.52     590.70     -0.19      -0.37         0.35           920   0
+SS     output min  393.21     393.55     -0.34      -0.04         0.66           920   0
+FF     input setup -15.57     -15.61     0.04       -0.13         0.11           762   0
+FF     input hold  157.99     158.01     -0.02      -0.11         0.15           762   0
+FF     output max  348.90     348.73     0.17       0.00          0.52           920   0
+FF     output min  224.41     224.52     -0.11      -0.10         0.27           920   0
 ====== =========== ========== ========== ========== ============= ============== ===== =======
 
-The check passes on run 15, mode shift with the same figures as func. The layout tool that writes the models times two structures differently from OpenSTA. It times a signal and its complement on one gate as switching together: in release 1.2 the OA331x1 behind ``dsp_symbol_ready`` took one signal on two inputs and its complement on two others, and the SS model's hold time was 7.64 ps pessimistic. It does not follow a full adder's arc from CON to SN. In release 1.2 that arc lay on the longest path behind ``fec_rx_ready`` (the model's setup time 1.73 ps optimistic at SS), and release 1.3 mended both by metal. On the first layout of release 1.4 the same arc, in label_in's store count, made the model's setup time at ``fec_rx_ready`` 7.07 ps optimistic at SS and its hold time 7.30 ps pessimistic. label_in now computes that count as a select on its two one-bit terms, so the port's path meets no adder (runs/14_full_rate_grid.rst).
+These are mode func's figures at both grades. In mode shift the same figures come out but for one port: the model puts the input hold time of ``dsp_symbol_ready`` at SS 6.98 ps above the block's own timing (7.14 ps in the 1.5 GHz grade's readback; 3.97 ps at FF), over the check's bound of 5 ps for a pessimistic model, so the check fails and the miss is listed in signoff/pending. A top that uses the models of mode shift gives that port about 7 ps more hold than it needs. The port chooses between the two enables of each skid entry's clock gate, a function that takes it in both polarities, and the layout tool that writes the models times a signal and its complement on one gate as switching together; release 1.2 missed on the same port in the same way (7.64 ps), and release 1.3 mended it by metal. Two other forms were tried for release 2.0 and left the models further off (run 17).
 
 Estimates and open items
 ------------------------
 
 - SRAM timing rests on the kit's typical-only views with a 10% derate, and SRAM power on the same views. Both are estimates.
 - The GDS has no SRAM layout, and LVS of the block treated the SRAMs as black boxes.
-- The LEF abstract of run 05 was read by OpenROAD and placed once in a trial top, where the router found an access point on every one of its 1,686 pins. The LEF abstract of runs 07 to 15 (one file since run 09), with the same 1,686 pins, was read back by ``make check-views``, and the router's pin access has not been tried on it. No top was routed or given a grid with either.
+- The LEF abstract of run 05 was read by OpenROAD and placed once in a trial top, where the router found an access point on every one of its 1,686 pins. The LEF abstract of runs 07 to 18 (one file since run 09), with the same 1,686 pins, was read back by ``make check-views``, and the router's pin access has not been tried on it. No top was routed or given a grid with either.
 - The timing models cover modes func and shift at SS and FF. TT has no model, and the models carry no power data.
-- Hold slack inside the block is 6.5 ps at FF (sign-off, run 15), which leaves little for the top's own crosstalk and tree variation. The codeword inputs have 13.8 ps, which bounds the clock offset between abutted slices as given under Port budgets.
-- The static drop is judged at full rate with the SRAMs at their views' energy. The north band above the SRAM row keeps a VSS drop about twice VDD's, because its only VSS M8 stripe lies at its bottom edge (smd_slice specification, section Power).
-- The block holds 47 clusters of 14 spare cells (658 cells) for metal-only changes, placed and fixed, with their inputs tied low and their outputs open. Their contents, names and the procedure for using them are given in the smd_slice specification, section Spare cells. All 658 are unused in release 1.4. A spare flip-flop joins only a chain of the shortest length, and the four such chains of release 1.4 lie west of x = 177 um, so 14 of the 47 spare flip-flops have no link within the spares' reach of 25 um, and the metal-only ECO stage stops for them.
+- Hold slack inside the block is 6.7 ps at FF (sign-off), which leaves little for the top's own crosstalk and tree variation. The codeword inputs have 19.9 ps, which bounds the clock offset between abutted slices as given under Port budgets.
+- At 666 ps the setup slack at SS is 5.8 ps, and the ready inputs ``dsp_symbol_ready``, ``fec_llr_ready`` and ``fec_rx_ready``, which reach clock gate enables, are among the tightest paths. A top at the 1.5 GHz grade must keep their arrivals within the 320 and 285 ps budgets.
+- The views readback misses its bound at one port in mode shift (section Views).
+- The static drop is judged at full rate with the SRAMs at their views' energy, at each grade's clock: 2.61% at most at 666 ps, on release 1.4's grid.
+- The block holds 48 clusters of 14 spare cells (672 cells) for metal-only changes, placed and fixed, with their inputs tied low and their outputs open. Their contents, names and the procedure for using them are given in the smd_slice specification, section Spare cells. All 672 are unused in release 2.0. A spare flip-flop joins only a chain of the shortest length, and every spare flip-flop of release 2.0 lies within 9.4 um of a flip-flop of such a chain.

@@ -192,16 +192,17 @@ Timing budget
 
 The port budgets are fixed in picoseconds at both grades, because the neighbours' clock-to-output delays and wires do not shrink with the clock. The time left inside the block is the period less the budget and the setup uncertainty.
 
-================================================ ================ ================
+================================================ ================= =================
 path                                             709 ps (1.41 GHz) 666 ps (1.5 GHz)
-================================================ ================ ================
+================================================ ================= =================
 setup uncertainty, hold uncertainty              21 ps, 8 ps       21 ps, 8 ps
-derates                                          5% on cells and nets, 10% on SRAM instances
+derates on cells and nets                        5%                5%
+derates on SRAM instances (typical view only)    10%               10%
 SRAM clock to ``rd_out`` (typical view, +10%)    240 ps            240 ps
 north port (285 ps) to or from its register      403 ps            360 ps
 south port (320 ps) to or from its register      368 ps            325 ps
 pass-through port (390 ps) to or from its stage  298 ps            255 ps
-================================================ ================ ================
+================================================ ================= =================
 
 The SRAM figures rest on the kit's typical-only SRAM views and are estimates. No timing exception is planned.
 
@@ -260,7 +261,7 @@ M6    horizontal 2,430  2.45%        3.26%
 M7    vertical   3,645  0.32%        0.35%
 ===== ========== ====== ============ ============
 
-The M1 and M2 rails cross or cover their tracks in every row, and M5 carries the stitching straps. The share is of track length over the die. Global route ended with no overflow on both layouts.
+The M1 and M2 rails cross or cover their tracks in every row, and M5 carries the stitching straps. The share is of track length over the die. Global route ended with no overflow on both layouts. Release 2.0 keeps release 1.4's grid. Its full-rate drop is 2.45% on VDD and 2.29% on VSS at 709 ps, and 2.61% and 2.44% at 666 ps, where the block draws 124.2 mW with the SRAMs at their views' energy (runs 17 and 18).
 
 Spare cells
 -----------
