@@ -137,16 +137,19 @@ Recursion slack
 ============= ============================================= ================================================
 path          start points                                  end points
 ============= ============================================= ================================================
-read half     clock pin of the count table (``u_table``)    D pins of the operand registers (``operand_*``)
+read half     clock pin of the count table (``u_table``),   D pins of the operand registers (``operand_*``)
+              the context index registers (``index_q``)     and the enable of their clock gate
+              and the root word registers (``root_*``)
 decision half operand registers                             the table's ``addr_in`` and ``ce_in`` pins and
                                                             the enable of its clock gate, the D pins of the
                                                             context registers, the enables of the context
                                                             clock gates
-dispatch path registers of ``u_tx_frame_in``, the engine's   D pins of the operand registers
-              root word registers (``root_*``)
+dispatch path registers of ``u_tx_frame_in`` and of the     D pins of the operand registers
+              engine's state (``context_*``, ``operand_*``, and the enable of their clock gate
+              ``result_*``, ``phase``)
 ============= ============================================= ================================================
 
-Where a path names cells, only their edge-triggered registers are start points. End points are grouped by engine and by the context that they belong to. The operand registers and the table's pins serve both contexts on alternate cycles and form a group ``A and B`` of their own. Each group must have a timed path, and its worst slack must be at least 15 ps at each grade. The check prints every group with its worst end point, then the worst paths of each of the three.
+Where a path names cells, only their edge-triggered registers are start points. End points are grouped by engine and by the context that they belong to. The operand registers and the table's pins serve both contexts on alternate cycles and form a group ``A and B`` of their own. Each group must have a timed path, and its worst slack must be at least 15 ps at each grade. The check prints every group with its worst end point, then the worst paths of each of the three. The read half and the dispatch path take the index and state registers as start points as well (design review V2). On release 2.0's layout the check gives 73.6, 60.2 and 79.7 ps at 709 ps and 30.6, 17.2 and 36.7 ps at 666 ps.
 
 On a routed DEF it reads the given SPEF, or else extracts the wires with the platform's extraction rules. On a placed DEF it estimates the wires from placement and says so in its PASS or FAIL line. Clocks are propagated once the clock port drives a tree, and ideal before. Every pattern of start or end points must match, so a renamed register fails the check instead of dropping a path out of it. Release 1.4's RTL already has the operand registers (``operand_count`` is its read register), so the three paths match its layouts too.
 
