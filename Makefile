@@ -131,8 +131,10 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/route/smd_slice.odb flow/routed_picture.tcl
 
 # The DEF and SPEF come with the database, as one target group, so that make
 # sees them renewed in the same run.
+# The stage may copy the route stage's SPEF, whose date the copy keeps.
 $(FLOW_DIR)/eco/smd_slice.odb $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef &: $(STAMP_DIR)/eco
 	$(recipe_eco)
+	@touch $(FLOW_DIR)/eco/smd_slice.def $(FLOW_DIR)/eco/smd_slice.spef
 
 $(FLOW_DIR)/metal_eco/smd_slice.odb $(FLOW_DIR)/metal_eco/smd_slice.def $(FLOW_DIR)/metal_eco/smd_slice.spef &: \
   $(STAMP_DIR)/metal_eco
