@@ -702,7 +702,7 @@ FF     output max  348.90     348.73     0.17       0.00          0.52          
 FF     output min  224.41     224.52     -0.11      -0.10         0.27           920   0
 ====== =========== ========== ========== ========== ============= ============== ===== =======
 
-These are mode func's figures at both grades. In mode shift the same figures come out but for one port: the model puts the input hold time of ``dsp_symbol_ready`` at SS 6.98 ps above the block's own timing (7.14 ps in the 1.5 GHz grade's readback; 3.97 ps at FF), over the check's bound of 5 ps for a pessimistic model, so the check fails and the miss is listed in signoff/pending. A top that uses the models of mode shift gives that port about 7 ps more hold than it needs. The port chooses between the two enables of each skid entry's clock gate, a function that takes it in both polarities, and the layout tool that writes the models times a signal and its complement on one gate as switching together; release 1.2 missed on the same port in the same way (7.64 ps), and release 1.3 mended it by metal. Two other forms were tried for release 2.0 and left the models further off (run 17).
+These are mode func's figures at both grades. In mode shift the same figures come out but for one port: the model puts the input hold time of ``dsp_symbol_ready`` at SS 7.14 ps above the block's own timing at both grades in the release run (6.98 ps in one readback of the working build; about 4 ps at FF), over the check's bound of 5 ps for a pessimistic model, so the check fails and the miss is listed in signoff/pending. A top that uses the models of mode shift gives that port about 7 ps more hold than it needs. The port chooses between the two enables of each skid entry's clock gate, a function that takes it in both polarities, and the layout tool that writes the models times a signal and its complement on one gate as switching together; release 1.2 missed on the same port in the same way (7.64 ps), and release 1.3 mended it by metal. Two other forms were tried for release 2.0 and left the models further off (run 17).
 
 Estimates and open items
 ------------------------
