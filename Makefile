@@ -236,10 +236,10 @@ pictures: place route
 VIEWS_LAYOUT ?= $(FLOW_DIR)/eco
 VIEWS_GDS ?= $(FLOW_DIR)/final/smd_slice.gds
 VIEWS_DIR ?= $(FLOW_DIR)/views
-VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib .v _pg.v \
-  _maxrc.spef _minrc.spef _shift_SS.sdc _shift_FF.sdc) \
+VIEWS := $(addprefix $(VIEWS_DIR)/smd_slice,.gds .lef _SS.lib _TT.lib _FF.lib _shift_SS.lib _shift_TT.lib _shift_FF.lib \
+  .v _pg.v _maxrc.spef _nomrc.spef _minrc.spef _shift_SS.sdc _shift_FF.sdc) \
   $(foreach grade,$(GRADES),$(addprefix $(VIEWS_DIR)/$(grade),_func_SS.sdc _func_FF.sdc _recursion.rpt))
-VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef \
+VIEWS_INPUTS := $(VIEWS_LAYOUT)/smd_slice.odb $(addprefix $(VIEWS_DIR)/smd_slice_,maxrc.spef nomrc.spef minrc.spef) \
   $(SDC_FILE) flow/setup.tcl flow/views.tcl flow/views_head.tcl
 VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(PNR_RUN) flow/views.tcl
 
@@ -251,7 +251,7 @@ $(VIEWS): private LOG_DIR = $(VIEWS_DIR)/logs
 views: $(VIEWS)
 
 # parasitics as sign-off extracts them, in openroad, which reads the DEF
-$(VIEWS_DIR)/smd_slice_maxrc.spef $(VIEWS_DIR)/smd_slice_minrc.spef &: $(VIEWS_LAYOUT)/smd_slice.def flow/setup.tcl \
+$(addprefix $(VIEWS_DIR)/smd_slice_,maxrc.spef nomrc.spef minrc.spef) &: $(VIEWS_LAYOUT)/smd_slice.def flow/setup.tcl \
   flow/views_parasitics.tcl flow/views_head.tcl
 	$(call run,views_parasitics,VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(OPENROAD) -no_init -no_splash \
 	  -threads $(NUM_CORES) -exit flow/views_parasitics.tcl)
@@ -265,14 +265,20 @@ $(VIEWS_DIR)/%_recursion.rpt: $(VIEWS_INPUTS) flow/views_recursion.tcl
 	$(call run,views_$*_recursion,PERIOD_PS=$(GRADE_PERIOD_$*) VIEWS_NAME=$* VIEWS_REPORT=recursion VIEWS_CORNER=slow \
 	  $(VIEWS_RUN))
 
+$(VIEWS_DIR)/smd_slice_TT.lib: $(VIEWS_INPUTS)
+	$(call run,views_TT,VIEWS_CORNER=typical $(VIEWS_RUN))
+
 $(VIEWS_DIR)/smd_slice_FF.lib: $(VIEWS_INPUTS)
 	$(call run,views_FF,VIEWS_CORNER=fast $(VIEWS_RUN))
 
 # models of mode shift, from its own SDC
-$(VIEWS_DIR)/smd_slice_shift_SS.lib $(VIEWS_DIR)/smd_slice_shift_FF.lib: $(VIEWS_DIR)/smd_slice_shift_%.lib: $(VIEWS_INPUTS) \
+$(addprefix $(VIEWS_DIR)/smd_slice_shift_,SS.lib TT.lib FF.lib): $(VIEWS_DIR)/smd_slice_shift_%.lib: $(VIEWS_INPUTS) \
   constraints/shift.sdc
-	$(call run,views_model_shift_$*,SDC_FILE=constraints/shift.sdc VIEWS_CORNER=$(subst SS,slow,$(subst FF,fast,$*)) \
-	  $(VIEWS_RUN))
+	$(call run,views_model_shift_$*,SDC_FILE=constraints/shift.sdc VIEWS_CORNER=$(VIEWS_CORNER_$*) $(VIEWS_RUN))
+
+VIEWS_CORNER_SS := slow
+VIEWS_CORNER_TT := typical
+VIEWS_CORNER_FF := fast
 
 # SDC of one mode and corner, in openroad on the DEF. Each has a session of its
 # own, because a second SDC could not replace the first one's port delays.

@@ -15,18 +15,21 @@ set block_figures $work_dir/block_figures.tsv
 set tolerance 1.0
 file mkdir $work_dir
 
+# models at SS, TT and FF, constraint views at SS and FF
 set modes {func shift}
-set tags {SS FF}
+set tags {SS TT FF}
 set sdc_names [dict create func $grade shift smd_slice]
 set sdc_views {}
 set models {}
 foreach mode $modes {
   foreach tag $tags {
-    lappend sdc_views [dict get $sdc_names $mode]_${mode}_$tag.sdc
+    if {$tag ne "TT"} {
+      lappend sdc_views [dict get $sdc_names $mode]_${mode}_$tag.sdc
+    }
     dict set models ${mode}_$tag [dict get {func smd_slice shift smd_slice_shift} $mode]_$tag.lib
   }
 }
-foreach name [list smd_slice.lef smd_slice.v smd_slice_maxrc.spef smd_slice_minrc.spef {*}$sdc_views \
+foreach name [list smd_slice.lef smd_slice.v smd_slice_maxrc.spef smd_slice_nomrc.spef smd_slice_minrc.spef {*}$sdc_views \
     {*}[dict values $models]] {
   if {![file readable $views_dir/$name]} {
     error "views: no $views_dir/$name"
@@ -85,11 +88,11 @@ proc ungated_liberty {source} {
   return $target
 }
 
-# corners: the block's at SS and FF with the kit's Liberty, and one for each
+# corners: the block's at SS, TT and FF with the kit's Liberty, and one for each
 # model, with the SRAM libraries, which the derates name, read after the model
 # so that its ps and fF stay the session's units
 if {$part eq "block"} {
-  set corners {slow SS fast FF}
+  set corners {slow SS typical TT fast FF}
   define_corners {*}[dict keys $corners]
   foreach {corner tag} $corners {
     foreach vt {LVT SLVT} {
@@ -333,6 +336,7 @@ if {$part eq "block"} {
   }
 
   read_spef -corner slow $views_dir/smd_slice_maxrc.spef
+  read_spef -corner typical $views_dir/smd_slice_nomrc.spef
   read_spef -corner fast $views_dir/smd_slice_minrc.spef
   set channel [open $block_figures w]
   foreach mode $modes {
@@ -494,6 +498,6 @@ if {$failed} {
   puts "check: FAIL"
   exit 1
 }
-puts "views readback: worst figures within $tolerance ps of the block's own timing in modes func and shift at SS and\
-  FF, no port optimistic"
+puts "views readback: worst figures within $tolerance ps of the block's own timing in modes func and shift at SS, TT\
+  and FF, no port optimistic"
 puts "check: PASS"

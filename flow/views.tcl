@@ -61,8 +61,14 @@ rename define_corners define_every_corner
 proc define_corners {args} {
   define_every_corner $::views_corner
 }
+# The setup reads SS and FF only. At TT its SS files give way to the same
+# libraries at TT, and the SRAMs' typical views stay as they are.
 rename read_liberty read_any_liberty
 proc read_liberty {args} {
+  if {$::views_corner eq "typical" && [lindex $args 0] eq "-corner" && [lindex $args 1] eq "slow"} {
+    lset args 1 typical
+    lset args end [string map {_SS_ _TT_} [lindex $args end]]
+  }
   if {[lindex $args 0] ne "-corner" || [lindex $args 1] eq $::views_corner} {
     set ungated [expr {$::constraints ne "" || $::views_mode ne "func"}]
     if {$ungated && [string match *_SEQ_* [file tail [lindex $args end]]]} {
@@ -83,7 +89,7 @@ rename define_corners {}
 rename define_every_corner define_corners
 rename read_liberty {}
 rename read_any_liberty read_liberty
-set tag [dict get {slow SS fast FF} $views_corner]
+set tag [dict get {slow SS typical TT fast FF} $views_corner]
 
 source [file dirname [info script]]/views_head.tcl
 
@@ -96,7 +102,7 @@ source [file dirname [info script]]/views_head.tcl
 if {$constraints ne ""} {
   set layout $::env(VIEWS_LAYOUT)/smd_slice.def
   read_def $layout
-  read_spef $views_dir/smd_slice_[dict get {SS max FF min} $tag]rc.spef
+  read_spef $views_dir/smd_slice_[dict get {SS max TT nom FF min} $tag]rc.spef
   set ::clock_tree_built 1
   read_sdc $constraints
   set_propagated_clock [all_clocks]
@@ -133,7 +139,7 @@ if {$constraints ne ""} {
 }
 
 read_db $::env(VIEWS_LAYOUT)/smd_slice.odb
-read_spef $views_dir/smd_slice_[dict get {SS max FF min} $tag]rc.spef
+read_spef $views_dir/smd_slice_[dict get {SS max TT nom FF min} $tag]rc.spef
 
 # run-time constraints: the signed-off SDC of the mode less its set_driving_cell
 # lines, which write_timing_model would count into every arc of the ports
@@ -162,6 +168,7 @@ if {$recursion} {
 # timing model
 set conditions [dict get {
   SS "SS, 0.63 V, 100 C, maximum RC"
+  TT "TT, 0.70 V, 25 C, nominal RC"
   FF "FF, 0.77 V, 0 C, minimum RC"
 } $tag]
 set model [dict get {func smd_slice shift smd_slice_shift} $views_mode]_$tag
