@@ -1,1 +1,1 @@
-1bff2f111974f139bc561316e0c86cd449f49d1635e5a45cee61bf20cb34e0c0  smd_slice.def
+5f6b73f294759fac163a949e5f3ac9b40c5987dadac1c62263b9c80740022a0e  smd_slice.def

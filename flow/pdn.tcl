@@ -14,7 +14,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.32 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.52
+# M9 repeats every 11.664 um, a twentieth of the slice's width, so that the
+# straps of slices side by side keep their pitch and their VDD and VSS order
+# across the seam.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.232 -pitch 11.664 -offset 1.52
 
 # two more M5 pairs in each codeword column, whose drivers draw the most current per area
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 0.82 -number_of_straps 2
