@@ -203,7 +203,7 @@ signoff: gds views
 	@$(MAKE) --no-print-directory check-release
 
 check-release:
-	@$(MAKE) -k --no-print-directory check-all check-views check-power-window
+	@$(MAKE) -k --no-print-directory check-all check-views check-abutment check-power-window
 
 # renews both grades' rows of runs/signoff.csv from whole runs; commit the file afterwards
 record: gds views
@@ -246,7 +246,7 @@ VIEWS_RUN = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) $(PNR_RUN) flow/
 # the views' logs stay with the views, and not with the stages they are made from
 $(VIEWS): private LOG_DIR = $(VIEWS_DIR)/logs
 
-.PHONY: views check-views check-views-grade pin-table
+.PHONY: views check-views check-views-grade check-abutment pin-table
 
 views: $(VIEWS)
 
@@ -316,6 +316,19 @@ check-views: $(VIEWS)
 check-views-grade:
 	$(call check_log,views_readback_$(CHECK_GRADE),CHECK_VIEWS_PART=block $(CHECK_VIEWS) && \
 	  CHECK_VIEWS_PART=model $(CHECK_VIEWS))
+
+# Two slices side by side: the LEF abstract and the final layout at the seam,
+# then the seam's timing by the models and flat. The hold bound is in tenths
+# of a ps, as the integration notes give it (section Port budgets).
+ABUTMENT_BOUND_PS ?= 619
+ABUTMENT_DEF ?= $(VIEWS_LAYOUT)/smd_slice.def
+
+check-abutment: $(VIEWS)
+	$(call check_log,abutment_layout,python3 checks/abutment_layout.py --lef $(CHECK_VIEWS_DIR)/smd_slice.lef \
+	  --def $(ABUTMENT_DEF) --tech-lef $(firstword $(CHECK_LEFS)) $(addprefix --cell-lef ,$(wordlist 2,9,$(CHECK_LEFS))))
+	$(call check_log,abutment_timing,VIEWS_DIR=$(CHECK_VIEWS_DIR) CHECK_DIR=$(CHECK_DIR) \
+	  PLATFORM_DIR=$(CHECK_PLATFORM) GRADE_PERIODS="$(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))" \
+	  ABUTMENT_BOUND_PS=$(ABUTMENT_BOUND_PS) $(OPENROAD) -no_init -no_splash -threads 4 -exit checks/abutment_timing.tcl)
 
 # the pin table of the integration notes, from the final DEF
 pin-table: $(VIEWS_LAYOUT)/smd_slice.def
