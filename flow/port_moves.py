@@ -47,9 +47,14 @@ args = parser.parse_args()
 
 before = read_figures(args.before)
 after = read_figures(args.after)
-keys = sorted(key for key in before if key[0] == "func")
-if not keys or set(keys) != {key for key in after if key[0] == "func"}:
+# corners that only one release has views of (TT from release 2.1) are left out
+corners = {key[1] for key in before} & {key[1] for key in after}
+keys = sorted(key for key in before if key[0] == "func" and key[1] in corners)
+if not keys or set(keys) != {key for key in after if key[0] == "func" and key[1] in corners}:
     sys.exit("port moves: the two inputs do not hold the same figures of mode func")
+left_out = sorted(({key[1] for key in before} | {key[1] for key in after}) - corners)
+if left_out:
+    print(f"port moves: corners {', '.join(left_out)} in one input only, left out")
 
 # every figure that moved
 moved = [(key, after[key] - before[key]) for key in keys if abs(after[key] - before[key]) > args.threshold]
