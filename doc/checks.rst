@@ -30,6 +30,8 @@ check-recursion   ``checks/recursion_slack.tcl``           routed or placed DEF,
 check-power-      ``checks/power_window.py``               each grade's configuration and the workload
 window                                                     log of its release run (CI: of its own bench
                                                            run)
+check-abutment    ``checks/abutment_layout.py``,           the views (LEF abstract, netlist, parasitics,
+                  ``checks/abutment_timing.tcl``           models of mode func) and the final DEF
 ================= ======================================== ===========================================
 
 The inputs can be given on make's command line:
@@ -220,7 +222,7 @@ The first session reads each of the grade's four SDC views, of modes func and sh
 
 It also fails when the SS and FF views of mode func differ in anything but their comments, port budgets and drivers, because one session times both corners with one set of constraints.
 
-The same session then times the final netlist flat with its SPEF at SS and FF, first with the SS view of mode func less its port budgets and drivers, then with that of mode shift read over it, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. Reading shift over func is sound only while the two modes' constraints differ in the clock period and the case analysis alone, so the session fails if they differ in anything else. For mode shift it reads the SEQ libraries with the clock gates' open-state condition taken off, as sign-off does, since the kit's gates pass no rising edge in OpenSTA while ``SE`` is held at 1. In a second session it reads the LEF abstract and the four timing models behind a wrapper that puts every port on a top port, and times the same figures, each mode under its own constraints. It fails when a model is missing, when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps in any mode and corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
+The same session then times the final netlist flat with its SPEF at SS, TT and FF, first with the SS view of mode func less its port budgets and drivers, then with that of mode shift read over it, and keeps for every port its setup and hold time or its latest and earliest output arrival, from the clock edge at ``clk``, with the derates and without uncertainty. Reading shift over func is sound only while the two modes' constraints differ in the clock period and the case analysis alone, so the session fails if they differ in anything else. For mode shift it reads the SEQ libraries with the clock gates' open-state condition taken off, as sign-off does, since the kit's gates pass no rising edge in OpenSTA while ``SE`` is held at 1. In a second session it reads the LEF abstract and the six timing models (SS, TT and FF of each mode) behind a wrapper that puts every port on a top port, and times the same figures, each mode under its own constraints. It fails when a model is missing, when the LEF lacks the block or a pin of a port bit, when a port has an arc on one side only, when the worst figure of a kind differs by more than 1 ps in any mode and corner, when a model is optimistic at any port by more than 1 ps, or pessimistic by more than 5 ps. A model that is pessimistic at a port by 1 to 5 ps is safe for the top and is printed as such.
 
 The models are written by the layout tool, whose delay calculation differs from OpenSTA's by a few picoseconds on a few arcs. In run 06 the worst figures agreed within 0.32 ps, and one port, ``dsp_symbol_ready``, had a hold time 2.25 ps more pessimistic in the SS model. In runs 07 and 09 the worst figures agreed within 0.31 ps, and two ports had more pessimistic hold times, ``dsp_symbol_ready`` by 4.41 ps (SS) and 2.29 ps (FF) and ``fec_rx_ready`` by 3.74 and 2.20 ps. In the views of run 05 ``fec_rx_ready`` had a setup time 1.7 ps (SS) and 1.6 ps (FF) more pessimistic. On the layout of run 11 the check fails: ``dsp_symbol_ready`` is 7.64 ps pessimistic in its SS hold time, where the last gate of its path, an OA331x1 with its inputs tied in two pairs, has a rising delay of 21.2 ps in the layout tool and 29.8 ps in OpenSTA, and ``fec_rx_ready`` is 1.73 ps (SS) and 1.12 ps (FF) optimistic in its setup time, through a chain of FAx1 carry outputs. The shift models give the same figures as the func models within 0.01 ps. signoff/pending lists the failure.
 
@@ -239,6 +241,18 @@ func at FF, reference pin moved to the register's D pin  no register clock pin
 ======================================================== ==========================================================
 
 A copy whose SDC view of mode shift at SS defines and calls a proc of its own passed.
+
+Since release 2.1 the models come at TT too, with nominal RC, and the block is timed there with the kit's TT libraries. On release 2.0's layout the TT models agreed within 0.29 ps in mode func, and mode shift missed at TT on ``dsp_symbol_ready`` (5.22 ps pessimistic) as at SS. On release 2.1's layout that port agrees within 1 ps, and ``fec_llr_ready``'s input hold is 4.77 ps (SS), 7.43 ps (TT) and 4.86 ps (FF) pessimistic in both modes, so the check fails at TT (run 20). Its path enters an AO332 of a cone that timing repair rebuilt on three inputs from one net, a gate of the kind that the layout tool's model writer times as one switching input (tools/README.rst). signoff/pending lists the failure.
+
+Abutment
+--------
+
+``make check-abutment`` puts two slices side by side, the east one 233.28 um east of the west one, and runs in two scripts. ``checks/abutment_layout.py`` reads the LEF abstract twice and fails unless every ``pass_east_*`` pin of the west copy touches the same bit's ``pass_west_*`` pin of the east copy on the same layer over the same height (513 pairs), no other signal pin lies on the seam or the outline's west and east edges, no cover crosses the outline or touches a pin of the other copy (covers meeting edge to edge are the outline's, and are listed), every supply shape on the seam meets one of the same net and none of the other, and the M9 straps of both copies, taken in order, keep the pitch and the VDD and VSS order that they have inside one copy. It then reads the final DEF with the kit's LEFs, takes every wire, via, pin and cell shape within each layer's largest spacing of the west and east edges, and fails where two shapes of different nets on one layer come closer than that spacing across the seam (a ``pass_east`` net and its twin ``pass_west`` net count as one, as do the supplies), or where the rows at one edge have no row at the same height and orientation at the other, or their gap is not a whole number of sites.
+
+``checks/abutment_timing.tcl`` writes a top with two instances, each ``pass_east_*`` of the west one wired to the ``pass_west_*`` of the east one, and each clocked from a port of its own, the east clock offset from the west one's. It times the seam by the timing models of mode func, and flat from two copies of the final netlist with a parasitics file of the top written from the block's own, in four sessions: setup at SS at each grade's period and hold at FF, with the block's derates and uncertainty, ``scan_enable`` held at 0 and every other port left open. Hold slack falls by the offset, so the hold bound is the flat hold slack at zero offset. The check fails unless the models and flat timing agree within 5 ps on the worst hold and setup slack and on each of the 20 worst seam bits, the flat hold slack at the bound that the integration notes give (``ABUTMENT_BOUND_PS``, in tenths of a ps) lies between 0 and 1 ps, the models' within 5 ps of it, and setup slack at that offset is positive at both grades. A session that runs over its time limit, a seam with fewer than 513 bits or a net of the seam without parasitics fails it.
+
+The layout part was seen to fail on release 2.0's M9 straps (10.8 um pitch), with the east copy moved by one M6 track (64 nm) or by half a site, and on a copy of the LEF with one ``pass_east`` pin moved by one track. The timing part failed with the bound given as 65.0 ps and as 5.0 ps on release 2.0 (hold reaches zero at 64.0 ps there), as 64.0 ps on release 2.1 (hold -2.1 ps), and on an empty views folder.
+
 
 Power window
 ------------
@@ -268,4 +282,4 @@ Power by group
 Port moves
 ----------
 
-``flow/port_moves.py`` compares the views readback's flat port figures of two releases and writes every figure of mode func that moved by more than 2 ps, and the table by port group of the smd_slice integration notes. It stops on an unparsed line and when the two inputs do not hold the same figures, and was seen to stop on a line with three fields and on an input cut to 100 lines.
+``flow/port_moves.py`` compares the views readback's flat port figures of two releases and writes every figure of mode func that moved by more than 2 ps, and the table by port group of the smd_slice integration notes. Corners that only one input has (TT, from release 2.1) are left out and named. It stops on an unparsed line and when the two inputs do not hold the same figures, and was seen to stop on a line with three fields and on an input cut to 100 lines.

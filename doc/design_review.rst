@@ -373,3 +373,43 @@ Release 2.0 adds a 1.5 GHz grade of the same layout (smd_slice specification, se
      - None; style is not checked.
 
 The reviewer of W1 to W7 also worked through the index sets of the twelve minima for every ``i`` against release 1.4's tree, every ordering and tie of four values in ``minimum4``'s one-hot select, and the valid chain, stall, busy and drain of the lanes, and found no fault there.
+
+Hand-off to the level above
+---------------------------
+
+A plan for a second level, a row of three abutted slices signed off as a top with the slice as a hardened block, was read by reading alone against the requirements, these integration notes and the sign-off rules for levels. The row was withdrawn, since a three-slice top would stand beside the one design that the requirements allow. What the reading found about the slice's hand-off is kept below (H1 to H5), and release 2.1 carries the fixes (runs 19 and 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A top signed off with the same sign-off command takes the slice as a hardened block and needs its model at every corner of the kit, SS, TT and FF, but the views gave SS and FF only, so the top's timing, power and drop stop before they run.
+     - high
+     - Timing models at TT with nominal RC for modes func and shift, each written in a session of its own, committed under views/.
+     - ``rebuilt`` holds the six models in both configurations (run 20); the views readback at TT passes mode func on release 2.0's layout (0.29 ps) and fails on release 2.1's at one port in both modes, ``fec_llr_ready`` 7.43 ps pessimistic, which signoff/pending lists (runs 19 and 20).
+   * - H2
+     - Nothing checks the seam: slices abut pin to pin, sign-off's DRC never sees two slices side by side, and a top's draw of windows would hardly pick a seam window.
+     - high
+     - ``make check-abutment`` on the LEF abstract and the final layout (pins, covers, supply ends, M9 pitch, facing shapes, rows) and on the seam's timing. It found the M9 straps of release 2.0 out of pitch across the seam, and release 2.1 puts them every 11.664 um.
+     - The abutment check: failed on release 2.0's M9 straps and on copies moved by one track or half a site, passed on release 2.1 (runs 19 and 20).
+   * - H3
+     - A top with no registers of its own cannot count port budgets from the mean register arrival, and falls back to the ideal clock edge, 338 ps from the block's insertion delay at SS.
+     - medium
+     - None in the slice. The integration notes give the mean register arrival from the ``clk`` pin at each corner, and the abutment bound counted from the ``clk`` pins.
+     - The seam timing by the models and flat, which agree within 0.6 ps; the bound is 61.9 ps on release 2.1 (64.0 ps on release 2.0, where the notes had given 19.9 ps against the mean).
+   * - H4
+     - Both grades share the top name and the GDS, so a level check that looks for the block's own passing run could rest on the other grade's run.
+     - medium
+     - Withdrawn with the row; a top names the report of the grade that it is signed off at.
+     - The integration notes, section Views.
+   * - H5
+     - Chains of 788 and 789 flip-flops joined in order across three slices differ by three flip-flops.
+     - low
+     - Withdrawn with the row; the integration notes say which chains are one flip-flop longer, so that a top can join them crosswise.
+     - The scan check's chain list of release 2.1: chains 1, 5, 7, 9, 10, 12, 14 and 15 hold 789 flip-flops, the others 788.

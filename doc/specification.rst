@@ -33,22 +33,22 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of release 2.0 holds 46,816 cells and 12,616 registers (release 1.4: 46,435 and 12,604), and the placed block holds the cells below (run 18 in runs/, the release run of release 2.0; run 15 of release 1.4 beside it). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of releases 2.0 and 2.1 holds 46,816 cells and 12,616 registers (release 1.4: 46,435 and 12,604), and the placed block holds the cells below (run 20 in runs/, the release run of release 2.1; runs 18 and 15 of releases 2.0 and 1.4 beside it). Fill and decap cells are not counted.
 
-=================================================== ======== ========
-cells                                               run 18   run 15
-=================================================== ======== ========
-logic, from synthesis and its remapping by repair   47,829   46,403
-repair buffers                                      3,818    3,703
-port buffers                                        596      1,380
-hold delay cells                                    4,364    3,930
-clock tree buffers                                  1,758    1,982
-codeword repeaters                                  512      512
-spare cells                                         672      658
-taps and end caps                                   9,711    9,711
-SRAM macros                                         16       16
-placed in all                                       69,276   68,295
-=================================================== ======== ========
+=================================================== ======== ======== ========
+cells                                               run 20   run 18   run 15
+=================================================== ======== ======== ========
+logic, from synthesis and its remapping by repair   47,451   47,829   46,403
+repair buffers                                      3,763    3,818    3,703
+port buffers                                        1,320    596      1,380
+hold delay cells                                    3,432    4,364    3,930
+clock tree buffers                                  1,957    1,758    1,982
+codeword repeaters                                  512      512      512
+spare cells                                         672      672      658
+taps and end caps                                   9,711    9,711    9,711
+SRAM macros                                         16       16       16
+placed in all                                       68,834   69,276   68,295
+=================================================== ======== ======== ========
 
 Release 1.3's metal-only ECO (run 13) changed no cell of run 11. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
 
@@ -230,6 +230,8 @@ The router can still take a half off its track through an engine channel on M4 a
 
 The repeater is needed because of the sign-off extraction. A bit's 220 um M6 run is about 2.6 kohm and 60 fF, of which 52 fF couple to the two neighboring tracks. Taken as one segment with its coupling at the far end, it gives an Elmore delay of up to 155 ps and a slew of about 400 ps at stage 2, over the 320 ps that the flip-flops' Liberty allows. A wider wire needs 1,026 or more of the 1,048 clear tracks, and a free track kept empty beside every bit needs 1,025, which would leave the nets that cross the row almost nothing. With the repeater each half has at most 40 ps of Elmore delay, and the worst slew at SS is 158 ps with the INVx4 and BUFx4 on the extracted layout of run 11 (131 ps with release 1.1's INVx8 and BUFx6f).
 
+Slices stand side by side at a pitch of 233.28 um, the die's width, with no space and no mirroring. Each ``pass_east_*`` pin then touches its twin ``pass_west_*`` pin of the east neighbour on M6 over the same height. The die's width is 4,320 sites, and every row runs from 1.08 um to 232.20 um at the same heights and orientations at both edges, so the rows of abutted slices continue on the site grid with a gap of 2.16 um (40 sites) that the top leaves empty. No other signal pin lies on the west or east edge, the M8 supply stripes meet net for net and the M9 straps keep their pitch (section Power). The seam's timing and the bound on the clock offset between neighbours are given in the integration notes, section Port budgets. ``make check-abutment`` checks all of this on the views and the final layout (smd_slice project checks, section Abutment).
+
 RTL freeze
 ----------
 
@@ -238,7 +240,7 @@ The RTL is frozen as it stands since commit ``b6faf4b``, with the outline above,
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. The core's M5 pairs (VSS and VDD, 0.12 um wide and 0.192 um apart) repeat every 10.8 um, and the M8 stripes alternate between the nets every 5.4 um, so each net meets M8 every 10.8 um in y. Each engine channel has two more pairs, whose VSS straps stand 4.32 um either side of the channel's middle, each with its VDD strap 0.192 um east of it. The grid script finds the channels from the placed count tables and stops unless it finds four. The codeword columns have two more pairs each.
+The grid has M1 and M2 rails, M5 and M6 stitching straps, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS pins. Each SRAM's M4 supply pins are joined by M5 straps over the macro. The core's M5 pairs (VSS and VDD, 0.12 um wide and 0.192 um apart) repeat every 10.8 um, and the M8 stripes alternate between the nets every 5.4 um, so each net meets M8 every 10.8 um in y. Each engine channel has two more pairs, whose VSS straps stand 4.32 um either side of the channel's middle, each with its VDD strap 0.192 um east of it. The grid script finds the channels from the placed count tables and stops unless it finds four. The codeword columns have two more pairs each. The M9 straps are 1.6 um wide and repeat every 11.664 um for each net, a twentieth of the slice's width, with VDD 5.832 um east of each VSS strap. Slices placed side by side then keep the straps' pitch and their alternation of VDD and VSS across the seam, so the top's grid meets a regular mesh along a row. Up to release 2.0 they repeated every 10.8 um, and the next slice's first VSS strap stood 6.48 um east of its neighbour's last one, where a VDD strap was due (run 19). The M8 stripes end on the west and east edges at the same heights, so those of abutted slices meet net for net.
 
 Static drop is at most 3% per rail at full rate, with the SRAMs at their views' energy. Sign-off's power window is the workload run's sustained traffic, cycles 5561 to 9532, from the last of the three output streams' first beats to the first of their last ones, so power and drop are judged there at each grade's clock. The bench's clock rises at 0.354 + 0.709 n ns in cycle n at 709 ps and at 0.333 + 0.666 n ns at 666 ps, so the windows are 3943.103 to 6758.542 ns and 3703.959 to 6348.645 ns. ``make check-power-window`` derives each grade's window from the log of that grade's workload run and fails when the configuration's differs. The kit's SRAM views charge 1.345 pJ for every clock edge, about 3.8 mW per macro when it is clocked every cycle, more than the 1.4 mW and 0.5 mW that the requirement assumes. At full rate every macro is clocked in about 98% of the cycles, so their clock gates save little there. The power goal counts the SRAMs at the requirement's figures (``power_full_rate_mw``, sign-off's power less its macro power plus 15.2 mW, or 16.18 mW at 666 ps), and the drop is judged at the views' energy, which bounds the requirement's case. These figures rest on the typical-only SRAM views and are estimates.
 
@@ -261,7 +263,7 @@ M6    horizontal 2,430  2.45%        3.26%
 M7    vertical   3,645  0.32%        0.35%
 ===== ========== ====== ============ ============
 
-The M1 and M2 rails cross or cover their tracks in every row, and M5 carries the stitching straps. The share is of track length over the die. Global route ended with no overflow on both layouts. Release 2.0 keeps release 1.4's grid. Its full-rate drop is 2.45% on VDD and 2.29% on VSS at 709 ps, and 2.61% and 2.44% at 666 ps, where the block draws 124.2 mW with the SRAMs at their views' energy (runs 17 and 18).
+The M1 and M2 rails cross or cover their tracks in every row, and M5 carries the stitching straps. The share is of track length over the die. Global route ended with no overflow on both layouts. Release 2.0 kept release 1.4's grid, with a full-rate drop of 2.45% on VDD and 2.29% on VSS at 709 ps, and 2.61% and 2.44% at 666 ps (runs 17 and 18). Release 2.1 changes the M9 pitch alone, and the layout moved with it, since timing repair moves cells off the supply rails that sag most. Its full-rate drop at 666 ps is 2.07% on VDD and 2.22% on VSS, where the block draws 124.4 mW with the SRAMs at their views' energy (run 20).
 
 Spare cells
 -----------
@@ -286,7 +288,7 @@ TIEHIx1   1     constant 1 for a fix, otherwise open
 
 Every input is tied to the cluster's TIELOx1 and every output is left open. The flip-flop has its clock, data, scan input and scan enable tied low, so it is neither clocked nor on a scan chain, and the chains hold only the functional flip-flops. A fix that uses it connects its clock and data, and joins it to a chain by metal alone: one link of a nearby chain is cut, the flip-flop takes that link's SI and drives the next flip-flop's SI, and its SE moves from the tie cell to the nearest ``scan_enable`` branch. The chain taken is one of the shortest, so the chains stay balanced within one flip-flop. A spare clock gate put to use has its SE moved to ``scan_enable`` in the same way, so that shift still reaches its registers. Cells are named ``spare_<cluster>_<cell>`` (``spare_07_nand2_1``), with clusters numbered from ``00`` south to north and west to east, and the tie net is ``spare_<cluster>_low``. The scan check takes a flip-flop or clock gate of that name as a spare only while all its inputs are on a tie cell and no output drives a load. All cells are placed FIXED, and all but the flip-flop are dont_touch so that repair keeps them. The flip-flop stays free of dont_touch, since the tree builder is known to stop at a dont_touch flip-flop whether or not it is clocked. It drives nothing, so repair leaves it in place, and every spare cell is still present in the final layout. A fix must clear dont_touch on a spare before it reconnects it. The spares drive nothing, so equivalence and the sign-off's structure check need no entry for them.
 
-The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. Release 2.0's placement gives 48 clusters and 672 cells by the same rule. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
+The budget is about 1% of the logic cells. Run 05 holds 64,295, which gives about 640 spare cells or 46 clusters. The core of 231.12 x 153.36 um is cut into tiles of about 24 um, 10 by 6 tiles of 23.11 x 25.56 um. Each tile gets one cluster at the free spot nearest its middle, in a row segment at least 8 um long and outside the codeword columns, so no cluster stands over an SRAM, in a column or in the narrow gaps between table pairs, which hold the codeword repeaters. Within 2 um of that spot the one with the least cell area under it is taken. A tile whose spot lies within half a pitch (12 um) of an earlier cluster gets none, which leaves out 13 tiles that lie mostly on the count tables. On the netlist and floorplan of run 05 this gives 47 clusters and 658 cells (79.5 um2), 1.0% of the logic cells and 0.8% of the standard-cell area. Releases 2.0 and 2.1 give 48 clusters and 672 cells by the same rule. A pitch of 21.6 um gives 56 clusters and one of 25 um gives 43.
 
 After global placement half of the logic cells lie within 11.8 um (x plus y) of a cluster's middle and 90% within 20.6 um. The farthest, at 47 um, are in the codeword columns. The flow estimates signal wire at 0.17 fF per um, and an x1 gate at SS adds about 5 ps per fF, so a gate inserted on a path from a spare 12 um away adds about 20 ps of wire there and back, before its own delay. The recursion's 15 ps of slack therefore covers resizing and swaps on its own cells, and a gate inserted on it only from a cluster within about 8 um. The clusters in the engine channels stand about 25 um apart, so that reach covers some 40% of a channel. No cluster is placed at the recursion logic itself.
 
@@ -302,7 +304,7 @@ LVT is the base flavor. SLVT is used only on failing paths, at most 25% of the c
 Metal-only ECO stage
 --------------------
 
-A change that must keep every cell's master and place, fill included, is made by metal alone on the spare cells. The stage (``make metal-eco``, flow/metal_eco.tcl) works on the routed database of ``build/flow/eco``, stops unless its DEF has the hash in eco/start.sha256 (release 2.0's), and writes ``build/flow/metal_eco``. The change itself is a script in eco/ (``eco/metal_*.tcl``), and the stage stops when there is none. Release 1.3's change, the sequence bit on ``fec_rx``, was made this way on release 1.2's layout (commit ``910ef2f``); later releases hold it in their RTL. A change to a layout of release 1.4 starts from release 1.4's commit, whose eco/start.sha256 is that layout's DEF.
+A change that must keep every cell's master and place, fill included, is made by metal alone on the spare cells. The stage (``make metal-eco``, flow/metal_eco.tcl) works on the routed database of ``build/flow/eco``, stops unless its DEF has the hash in eco/start.sha256 (release 2.1's), and writes ``build/flow/metal_eco``. The change itself is a script in eco/ (``eco/metal_*.tcl``), and the stage stops when there is none. Release 1.3's change, the sequence bit on ``fec_rx``, was made this way on release 1.2's layout (commit ``910ef2f``); later releases hold it in their RTL. A change to a layout of an earlier release starts from that release's commit, whose eco/start.sha256 is that layout's DEF.
 
 A change is mapped by hand onto the spares, since a metal-only change can use only what the clusters hold. It finds the nets it joins by the registers' names and reconnects pins with the stage's own procedures. Each group of cells takes the nearest cluster that holds all its functions free within 25 um of an anchor point, counted at the cluster's tie-low cell. Otherwise the stage stops and names the function and the distance that were missing, since a metal-only change adds no cell. A spare tie-high is not used, because the sign-off command counts a tie cell with an open output as no cell and would count one added. A spare flip-flop takes its clock from the nearest ungated leaf, the net of a buffer whose input reaches ``clk`` through buffers alone, and joins one of the shortest chains at the link nearest to it (section Spare cells). A spare buffer can delay its scan input where its leaf is earlier than that of the flip-flop before it.
 

@@ -353,6 +353,11 @@ Every survivor is one listed in section Coverage and mutants or in section Relea
 
 A first version of the demap change added an eighth register stage between the two minimum levels. It passed every bench run with the receive latency at 10 cycles, since the locked testbench checks transfers and the transmit latency only; ``make check-rx-latency`` fails on it. A copy of that version whose lane ``busy`` left out the new stage also passed all nine runs, so a drain that ends with a beat in that stage is not caught by the bench; the released lanes have no such stage.
 
+Release 2.1
+-----------
+
+Release 2.1 changes no RTL, constraint or testbench file. Its layout is new (the M9 grid), so the checks on the netlist ran again in its release run (run 20): the bench on the RTL and on the routed netlist at both grades, equivalence, the rtl check, the default draw of mutants and coverage, the scan chains and their shift, the four-state reset checks and the receive latency. The draws of seeds 1 to 4 were not run again, since they mutate the RTL, which is release 2.0's.
+
 Running
 -------
 
