@@ -209,7 +209,7 @@ The SRAM figures rest on the kit's typical-only SRAM views and are estimates. No
 Speed grades
 ------------
 
-The block has one RTL and one layout, closed at 666 ps and signed off at both grades. The sign-off configuration of the specification's grade times it at 709 ps against the specification's limits, and that of the 1.5 GHz grade at 666 ps against the grade's limits, which keep every other limit and goal. Each configuration reads the constraints of each mode with its own period (``PERIOD_PS``), runs the testbench with its own clock, and judges power and drop over the workload's sustained traffic at that clock. The ports, outline, pin order and LEF abstract are those of release 1.4, so either grade drops into the same top.
+The block has one RTL and one layout, closed at 666 ps and signed off at both grades. The sign-off configuration of the specification's grade times it at 709 ps against the specification's limits, and that of the 1.5 GHz grade at 666 ps against the grade's limits, which keep every other limit and goal. Each configuration reads the constraints of each mode with its own period (``PERIOD_PS``), runs the testbench with its own clock, and judges power and drop over the workload's sustained traffic at that clock. The ports, outline, pin order and signal pins are those of release 1.4, so either grade drops into the same top; release 2.1 moved the M9 supply pins (section Power).
 
 At the faster grade the SRAMs' full-rate power scales with the clock (15.2 mW at 1.41 GHz, 16.18 mW at 1.5 GHz), and so does the power bound (72.0 and 76.6 mW), which keeps the bound on the energy per symbol. Scan shift stays at 100 MHz.
 
