@@ -207,7 +207,7 @@ Release 1.2 changed the clocking and the codeword drivers for power: a clock gat
      - The gated macro sees no clock edge without ``ce_in``, so its model's branch that leaves ``rd_out`` unknown after an idle cycle is never reached, and a consumer that read ``rd_out`` a cycle late would pass the bench.
      - low
      - None in the design: no consumer reads it late. The testbench is locked for this release, so no checker was bound to the wrappers.
-     - The SRAM models keep the read word on ``rd_out`` for the cycle after the access only and drive its inverse from a period and a quarter after it, unless another access came first, so a late consumer fails the comparison with the model. All eight bench runs and the four-state reset check pass with them. A copy of shell_engine that takes the root word one cycle late passed all eight runs with the old models and failed all eight with these (smd_slice verification document). Passed.
+     - The SRAM models hold the read word on ``rd_out`` until the macro's next clock edge, as the macro behind its clock gate does, so a consumer that takes it late is no longer caught by them. Open: no check binds a late consumer.
    * - P5
      - The specification's worst codeword slew (131 ps) was that of the INVx8 and BUFx6f. With INVx4 and BUFx4 the reviewer's estimate is about 160 ps at SS, within the flip-flops' 320 ps.
      - low

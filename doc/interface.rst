@@ -1,7 +1,7 @@
 smd_slice interface
 ===================
 
-smd_slice has one clock (``clk``), one synchronous active-low reset (``rst_n``) and six valid/ready streams. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. Every output of the block is driven from a register, and every input is registered before it is used, except the three ready inputs, which steer the output registers of their own streams. The figures below are for ``LANES = 4``, the only value that is built.
+smd_slice has one clock (``clk``), one synchronous active-low reset (``rst_n``) and six valid/ready streams. A transfer takes place at a rising edge of ``clk`` at which both valid and ready are high. An input's valid may fall, and its data change, before the transfer. Every output of the block is driven from a register, and every input is registered before it is used, except the three ready inputs, which steer the output registers of their own streams. The figures below are for ``LANES = 4``, the only value that is built.
 
 Ports
 -----
@@ -98,7 +98,7 @@ Frame assembly
 - After reset, beats are discarded until a beat with the first-beat flag set.
 - A beat with the flag set starts a frame as its beat 0.
 - Beats without the flag fill beats 1, 2 and 3 of the open frame. A beat without the flag when no frame is open is discarded.
-- A beat with the flag set while beat 1, 2 or 3 is due discards the open frame whole and starts a new one.
+- A beat with the flag set while beat 1, 2 or 3 is due discards the open frame whole and starts a new one in its store entry.
 
 Every discarded beat is still accepted (ready is not lowered for it).
 
@@ -107,7 +107,7 @@ Shell mapping
 
 A frame's 16 rings ``r_0`` to ``r_15`` have a total weight of at most 14. The count table ``T[p][w]`` has one 128-bit word for each position ``p`` (0 to 15) and remaining weight ``w`` (0 to 14), at address ``16 p + w``. Its fields are ``C0`` (bits 31:0), ``C1`` (63:32), ``C2`` (95:64) and the total ``C3`` (127:96). ``Ci`` is the number of valid ring sequences for positions ``p`` to 15 whose ring at ``p`` is at most ``i``, given the remaining weight ``w``. The default table gives ``T[0][14]`` = 34,163,200, 53,613,440, 64,049,115 and 69,302,795.
 
-The fields of every word are non-decreasing (``C0 <= C1 <= C2 <= C3``), as counts are, and ``C3`` of ``T[0][14]`` is at least 2^26. Every field is below 2^27, which holds for any table of counts, since all valid sequences number 69,302,795. The mapper keeps the remaining index in 26 bits and the inverse engines keep 27 bits of each field and of the sum, which is exact under these rules. A loaded table that breaks them gives undefined rings and indices.
+The fields of every word are non-decreasing (``C0 <= C1 <= C2 <= C3``), as counts are, and ``C3`` of ``T[0][14]`` is at least 2^26. Every field is below 2^27, which holds for any table of counts, since all valid sequences number 69,302,795. The mapper keeps the remaining index in 26 bits and the inverse engines keep 27 bits of each field and of the sum. A loaded table that breaks these rules, or under which a frame's ring ``r_p`` exceeds the remaining weight ``w`` or an inverse sum reaches 2^27, gives undefined rings and indices. A table of counts does neither.
 
 Mapping starts with the index ``I`` = the frame's shell index and ``w = 14``. At each position ``p`` from 0 to 15:
 
@@ -200,7 +200,7 @@ Order of a packet against traffic:
 
 - A packet waits at the head of the transmit frame store. Data frames ahead of it are mapped with the old contents, and frames behind it with the new contents.
 - For targets 0 and 2, ``fec_label_ready`` is lowered at the next label frame boundary (at once if no label frame is open). Label frames accepted before that use the old contents, later ones the new.
-- For targets 3 and 4, ``dsp_sample_ready`` is lowered at once. Sample beats accepted before that use the old values, later ones the new.
+- For targets 3 and 4, ``dsp_sample_ready`` is lowered at once. For a packet whose beat 3 is taken in cycle ``t`` and that finds every earlier transmit frame handled, it is low from cycle ``t + 4`` until the write is done. Sample beats accepted before that use the old values, later ones the new.
 - The other receive stream stays open during the drain, so a decoder that needs LLRs to release labels, or labels to take LLRs, never waits on the packet.
 - The write takes place once every reader of the target is empty, and no read of the target can meet it. The ports then reopen. After a count-table write, each shell engine reads ``T[0][14]`` again before any transmit frame is taken.
 
@@ -211,7 +211,7 @@ Label port during a drain
 
 When a packet for target 0 or 2 finds every earlier transmit frame handled (the last symbol beat of a data frame sent after them has left on ``dsp_symbol``), its close takes effect three cycles after the handshake of its beat 3. With beat 3 in cycle ``t`` and no label frame open, ``fec_label_ready`` is low from cycle ``t + 4`` until the write is done.
 
-A label frame that is open when the close takes effect is accepted whole, and its received frame uses the old contents. ``fec_label_ready`` stays high while beat 1 or 2 of that frame is due, and in the cycle after beat 2 is taken. While beat 3 is due after that, it is never low in two cycles in a row, but it can be low in every other cycle, because the port does not yet know whether the beat taken in the cycle before was beat 3. It is low from the cycle after beat 3 until the write is done.
+A label frame that is open when the close takes effect is accepted whole, and its received frame uses the old contents. A first beat taken while beat 1, 2 or 3 of that frame is due restarts it, and the new frame is accepted whole with the old contents. ``fec_label_ready`` stays high while beat 1 or 2 of that frame is due, and in the cycle after beat 2 is taken. While beat 3 is due after that, it is never low in two cycles in a row, but it can be low in every other cycle, because the port does not yet know whether the beat taken in the cycle before was beat 3. It is low from the cycle after beat 3 until the write is done.
 
 A first beat taken in cycle ``t + 3``, the cycle in which the close takes effect, opens such a frame. ``fec_label_ready`` is then low in cycle ``t + 4`` only, and high again from cycle ``t + 5`` under the rules above. A sender that offers beats 1 to 3 without gaps sees this one low cycle and no other before beat 3 is taken. No beat is lost or repeated, and the received frame is the one that the old contents give, as for any frame accepted before the close. A first beat offered in cycle ``t + 4`` or later waits until the port reopens, and its frame uses the new contents.
 
@@ -220,10 +220,10 @@ Reset
 
 ``rst_n`` is sampled at every rising edge of ``clk``. Let ``n`` be the first cycle at whose end it is sampled low, and ``m`` the first cycle at whose end it is sampled high again.
 
-- Every ready and valid output is low from cycle ``n + 2`` to cycle ``m + 1``.
+- Every ready and valid output but ``pass_east_valid`` is low from cycle ``n + 2`` to cycle ``m + 1``.
 - Input transfers in cycles ``n`` and ``n + 1`` are accepted and lost. Output transfers in those cycles complete.
 - Reset clears every pipeline, queue, frame store, context and register, including the ring priors (0) and the LLR shift (0). SRAM contents are kept.
-- ``dsp_sample_ready`` and ``fec_label_ready`` are high from cycle ``m + 3``. ``fec_tx_ready`` is high from cycle ``m + 5``, after each shell engine has read ``T[0][14]`` again.
+- ``fec_label_ready`` is high from cycle ``m + 3``, and ``dsp_sample_ready`` from ``m + 3`` in every cycle after one in which ``fec_llr_ready`` was high. ``fec_tx_ready`` is high from cycle ``m + 5``, after each shell engine has read ``T[0][14]`` again.
 - The pass-through registers are not reset, and the codeword bus passes in every cycle, in reset too.
 
 The minimum reset length is one cycle: ``rst_n`` low at one rising edge of ``clk`` resets the whole block. A frame that was partly sent on ``fec_tx`` or ``fec_label`` when reset came is discarded by the frame assembly rules, and the senders' next beat 0 starts a new frame.
@@ -233,13 +233,13 @@ Reset restarts the sequence bit of ``fec_rx``. The first frame whose beat 0 is t
 Flow control and throughput
 ---------------------------
 
-Each stream carries one beat per cycle when its source is valid and its sink ready in every cycle, so each direction carries four symbols per cycle. Once an output's valid is high it stays high, with its data unchanged, until the transfer, except in reset. While an output's valid is low its data holds its last value.
+Each stream carries one beat per cycle when its source is valid and its sink ready in every cycle, so each direction carries four symbols per cycle. Once an output's valid is high it stays high, with its data unchanged, until the transfer, except in reset. While an output's valid is low outside reset, its data holds its last value.
 
-- ``fec_tx_ready`` depends only on the space of the transmit frame store (12 frames), never on engine state.
-- ``fec_label_ready`` depends on the space of the label frame store, and on a configuration drain. While beat 3 of a frame that takes the store's last entry is due, it can be low in every other cycle, as during a drain (section Label port during a drain).
+- ``fec_tx_ready`` depends only on the space of the transmit frame store (12 frames), never on engine state. With one entry free it can be low in every other cycle.
+- ``fec_label_ready`` depends on the space of the label frame store (8 frames) and on a configuration drain. It is high while beat 1 or 2 of an open frame is due, except in the cycle after a first beat taken while beat 3 was due. While beat 3 of a frame that takes the store's last entry is due, it can be low in every other cycle, as during a drain (section Label port during a drain).
 - ``dsp_sample_ready`` depends on the demapper stall, which follows ``fec_llr_ready`` one cycle late, and on a configuration drain.
 
-Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame behind a packet waits until the packet has been written. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
+Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles when its four beats are taken in consecutive cycles, with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame whose later beats come late leaves 39 cycles after its beat 0, but no sooner than 7 cycles after its beat 3. A frame that replaces a discarded one leaves one cycle later, and so does each frame that follows it on ``fec_tx`` without an idle cycle. A frame behind a packet waits until the packet has been written. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
 
 Receive latency, from the handshake of a sample beat on ``dsp_sample`` to the handshake of its LLR beat on ``fec_llr``, is 9 cycles with ``fec_llr_ready`` high. LLR beats leave in the order of their sample beats, and ``fec_llr_ready`` low holds the demapper without dropping a beat.
 
@@ -251,4 +251,4 @@ Codeword pass-through
 Scan
 ----
 
-``scan_enable`` high shifts the 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and forces every clock gate open. The SRAMs are outside the chains. Chains are balanced within one flip-flop and inserted after synthesis. Scan chain flip-flops are plain muxed-D flip-flops whose output may be inverted along a chain.
+``scan_enable`` high shifts the 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, and forces every clock gate open. The SRAMs are outside the chains. A shift can write any SRAM word, so the tables must be loaded again after it. Chains are balanced within one flip-flop and inserted after synthesis. Scan chain flip-flops are plain muxed-D flip-flops whose output may be inverted along a chain.

@@ -28,7 +28,7 @@ pass_through   1      two register stages of the codeword bus
 reset_ctrl     1      reset registers and distribution
 ============== ====== ====================================================== ==================
 
-SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. The saving comes from the cycles without an access: over the bench workload's sustained traffic every macro is accessed in 93 to 100% of the cycles, and the gates save little. After a cycle without an access the macro's output holds its last word, and no logic reads it then. The project's SRAM models drive the word's inverse from a period and a quarter after the access, unless another access came first, so that a consumer that took the read data late would fail the bench (design review P4).
+SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x128``, ``sram_256x32`` and ``clock_gate``. The kit's behavioural SRAM models OR a write into the stored word and fill the whole array with unknowns on an access with an unknown address. The project's simulations therefore use models of its own with a plain write, and the wrappers hold ``ce_in`` low unless a read or write is requested, which never happens with an unknown address. Each SRAM wrapper also clocks its macro through a clock gate of its own, enabled by the same read or write request that drives ``ce_in``, so the macro takes a clock edge only in a cycle with an access. The macros' views charge 1.345 pJ for every clock edge whether ``ce_in`` is high or not, which was 60.7 of release 1.1's 96.0 mW, and the bench workload accesses each macro in 44% of the cycles. The gate's test enable is ``scan_enable``, as for every other clock gate. The saving comes from the cycles without an access: over the bench workload's sustained traffic every macro is accessed in 93 to 100% of the cycles, and the gates save little. After a cycle without an access the macro's output holds its last word, and no logic reads it then. The project's SRAM models hold the read word on ``rd_out`` until the macro's next clock edge, as the macro behind its clock gate does, so a consumer that took the read data late is no longer caught by them (design review P4).
 
 Planned size
 ------------
@@ -60,9 +60,9 @@ Frame store and dispatch
 
 tx_frame_in registers each ``fec_tx`` beat and writes it into a store of 12 frame entries. An entry is taken at beat 0 and freed once the last beat of the frame has been issued to the symbol lanes, or once a configuration or reserved packet has been handled. ``fec_tx_ready`` depends only on free entries, never on the state of an engine.
 
-Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
+Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, a replacement frame one cycle later, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
 
-A first beat that arrives while beat 1, 2 or 3 is due discards the open frame. If that frame was already dispatched, its context is cleared and the round robin position does not move, so the replacement frame goes to the same context. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
+A first beat that arrives while beat 1, 2 or 3 is due discards the open frame, and the new frame takes its entry. If the discarded frame was already dispatched, its context is cleared and the round robin position does not move, so the replacement frame goes to the same context. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
 
 Shell recursion
 ^^^^^^^^^^^^^^^
@@ -122,7 +122,7 @@ beat 0 on ``dsp_symbol``                            t + 36
 beat 3 on ``dsp_symbol``                            t + 39
 =================================================== ==============
 
-Beat 3 enters at ``t + 3``, so the latency is 36 cycles for every frame, 3 under the limit of 39.
+Beat 3 enters at ``t + 3``, so the latency is 36 cycles for every frame whose four beats are taken in consecutive cycles, 3 under the limit of 39. A frame whose later beats come late leaves 39 cycles after its beat 0, but no sooner than 7 cycles after its beat 3.
 
 Receive
 -------

@@ -264,18 +264,12 @@ default 30 of 30      19 of 20
 
 Every survivor is one of release 1.0 in the same draw, as listed in section Coverage and mutants (the SRAM write data bit of draw 2 now stands at line 22 of the wrapper), so the clock gates add none.
 
-The models leave ``rd_out`` unknown after a clock edge without ``ce_in``, and the gated macro no longer sees one, so a consumer that read ``read_data`` one cycle late would pass the bench of release 1.2 (design review, row P4). No consumer does: each takes ``read_data`` only in the cycle after its access. The testbench was locked for that release; release 1.3 adds the check below.
+The models leave ``rd_out`` unknown after a clock edge without ``ce_in``, and the gated macro no longer sees one, so a consumer that read ``read_data`` one cycle late would pass the bench of release 1.2 (design review, row P4). No consumer does: each takes ``read_data`` only in the cycle after its access.
 
 SRAM read window
 ----------------
 
-The SRAM models keep the read word on ``rd_out`` only in the cycle after its access. From a period and a quarter after the access, unless another access came first, they drive the word's inverse, so a consumer that took ``read_data`` a cycle or more late would produce outputs that differ from the model's (design review, row P4). The gated macro sees no clock period, so the models take it as twice the high phase of their clock, which holds for a high phase of 40% to 80% of the period. The inverse is driven rather than unknowns, so that gate-level runs see no pessimism from unknowns. The models set their own time unit, since the four-state simulator rounded the delay to whole nanoseconds without one. All eight runs of release 1.2's bench pass with these models, and so do the four-state reset check and the gate-level runs of the synthesized netlist.
-
-The check was seen to fail on a copy of shell_engine whose root word register (``root_count``) takes ``read_data`` two cycles after the root read instead of one. With the old models all eight runs passed. With the new models all eight failed on the symbol data, for example in the workload run (the values shortened to their low 48 bits)::
-
-    cycle 5533: dsp_symbol beat 4: expected 36ea61d7d5b8 got 3e4a61f2d7b3
-
-The four-state reset check passed that copy with either model, since it compares only the first frames, so it covers none of this.
+The SRAM models hold the read word on ``rd_out`` until the macro's next clock edge, as the macro behind its clock gate does, so a consumer that takes ``read_data`` a cycle or more late is no longer caught by them (design review, row P4). Each consumer takes ``read_data`` only in the cycle after its access.
 
 Sequence bit of release 1.3
 ---------------------------
