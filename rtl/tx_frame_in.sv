@@ -67,6 +67,7 @@ module tx_frame_in (
 
   // frame assembly
   logic                         frame_open;
+  logic                         frame_kept;
   logic [1:0]                   beat_due;
   logic [ENTRIES-1:0]           fill_entry;
   logic [ENTRIES-1:0]           head;
@@ -78,39 +79,51 @@ module tx_frame_in (
   logic [ENTRIES-1:0]           used;
   logic [ENTRIES-1:0]           complete;
   logic [ENTRIES-1:0]           is_data;
-  logic [ENTRIES-1:0]           is_config;
   logic [ENTRIES-1:0]           dispatched;
 
+  logic                         first;
+  logic                         keep;
   logic                         start;
   logic                         restart;
+  logic                         discard;
   logic                         extend;
   logic                         closing;
+  logic                         write;
   logic [ENTRIES-1:0]           write_entry;
   logic [1:0]                   write_beat;
   logic [5:0]                   kind;
 
-  // a first beat while beats 1 to 3 are due replaces the open frame
-  assign start = beat_valid & beat_first & !frame_open;
-  assign restart = beat_valid & beat_first & frame_open;
+  // A frame of a reserved kind takes no entry, so that it never stands in the
+  // dispatch order. Its beats are taken and dropped. A first beat while beats
+  // 1 to 3 are due replaces the open frame, and a reserved one frees its entry.
+  assign kind = beat[5:0];
+  assign first = beat_valid & beat_first;
+  assign keep = (kind == 6'd0) | (kind == 6'd1);
+  assign start = first & keep & !frame_kept;
+  assign restart = first & keep & frame_kept;
+  assign discard = first & !keep & frame_kept;
   assign extend = beat_valid & !beat_first & frame_open;
-  assign closing = extend & (beat_due == 2'd3);
+  assign closing = extend & frame_kept & (beat_due == 2'd3);
+  assign write = start | restart | (extend & frame_kept);
   assign write_entry = start ? tail : fill_entry;
   assign write_beat = beat_first ? 2'd0 : beat_due;
-  assign kind = beat[5:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_open <= 1'b0;
+      frame_kept <= 1'b0;
       beat_due <= 2'd0;
       fill_entry <= '0;
     end
-    else if (start | restart) begin
+    else if (first) begin
       frame_open <= 1'b1;
+      frame_kept <= keep;
       beat_due <= 2'd1;
       fill_entry <= write_entry;
     end
     else if (extend) begin
-      frame_open <= !closing;
+      frame_open <= beat_due != 2'd3;
+      frame_kept <= frame_kept & (beat_due != 2'd3);
       beat_due <= beat_due + 2'd1;
     end
   end
@@ -125,7 +138,7 @@ module tx_frame_in (
 
       clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      ((start | restart | extend) & write_entry[e] & (write_beat == 2'(b))),
+        .enable      (write & write_entry[e] & (write_beat == 2'(b))),
         .test_enable (test_enable),
         .gated_clk   (slot_clk)
       );
@@ -155,27 +168,23 @@ module tx_frame_in (
   assign bypass = start & !(|(next_dispatch & used));
   assign candidate = bypass ? (kind == 6'd0) : |(next_dispatch & used & ~dispatched & is_data);
   assign candidate_entry = bypass ? tail : next_dispatch;
-  assign go = candidate & !restart & !config_busy & roots_ready & |(available & frame_slot);
+  assign go = candidate & !restart & !discard & !config_busy & roots_ready & |(available & frame_slot);
   assign dispatch = go ? frame_slot : 8'd0;
   assign dispatch_index = bypass ? beat[31:6] : stored_index;
 
   // the context of a replaced frame is cleared and takes the new one
-  assign cancel_dispatched = restart & |(fill_entry & dispatched);
+  assign cancel_dispatched = (restart | discard) & |(fill_entry & dispatched);
   assign cancel = cancel_dispatched ? {frame_slot[0], frame_slot[7:1]} : 8'd0;
 
-  // oldest frame: data to the lanes, packets to config_ctrl, reserved kinds dropped
+  // oldest frame: data to the lanes, packets to config_ctrl
   logic [ENTRIES-1:0]           sendable;
-  logic [ENTRIES-1:0]           waiting;
   logic [ENTRIES-1:0]           packet;
   logic [3:0][47:0]             head_frame;
-  logic                         head_waiting;
-  logic                         drop;
   logic                         consume;
   logic                         release_head;
 
   assign sendable = used & complete & is_data;
-  assign waiting = used & complete & ~is_data;
-  assign packet = waiting & is_config;
+  assign packet = used & complete & ~is_data;
 
   always_comb begin
     head_frame = '0;
@@ -185,10 +194,8 @@ module tx_frame_in (
 
   assign head_complete = |(sendable & head);
   assign head_fields = {head_frame[3], head_frame[2], head_frame[1], head_frame[0][47:32]};
-  assign head_waiting = |(waiting & head);
   assign packet_valid = |(packet & head) & !config_busy;
-  assign drop = head_waiting & !(|(packet & head));
-  assign consume = packet_valid | drop;
+  assign consume = packet_valid;
   assign release_head = frame_done | consume;
 
   assign packet_target = head_frame[0][9:6];
@@ -208,6 +215,8 @@ module tx_frame_in (
       else begin
         if (release_head & head[e])
           used[e] <= 1'b0;
+        if (discard & fill_entry[e])
+          used[e] <= 1'b0;
         if (go & candidate_entry[e])
           dispatched[e] <= 1'b1;
       end
@@ -215,7 +224,6 @@ module tx_frame_in (
       if ((start | restart) & write_entry[e]) begin
         complete[e] <= 1'b0;
         is_data[e] <= kind == 6'd0;
-        is_config[e] <= kind == 6'd1;
       end
       else if (closing & fill_entry[e]) begin
         complete[e] <= 1'b1;
@@ -226,7 +234,7 @@ module tx_frame_in (
   // pointers and counts
   logic [3:0]                   stored_next;
 
-  assign stored_next = stored + {3'd0, start} - {3'd0, release_head};
+  assign stored_next = stored + {3'd0, start} - {3'd0, release_head} - {3'd0, discard};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -239,6 +247,8 @@ module tx_frame_in (
     else begin
       if (start)
         tail <= following(tail);
+      else if (discard)
+        tail <= fill_entry;
       if (release_head)
         head <= following(head);
       if (cancel_dispatched)
