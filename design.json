@@ -28,7 +28,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=config", "+test=drains", "+test=errors", "+test=reset", "+test=sequence"]
+    "plusargs": ["+test=workload", "+test=backpressure +seed=1", "+test=backpressure +seed=2", "+test=stalls", "+test=config", "+test=drains", "+test=errors", "+test=reset", "+test=sequence", "+test=reserved"]
   },
   "spec": "doc/specification.rst",
   "model": "model/smd_model.py",

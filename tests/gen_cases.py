@@ -412,6 +412,85 @@ def stalls():
     return run
 
 
+def reserved():
+    run = Run("reserved", 707)
+    rng = run.rng
+    prologue(run)
+    run.ready("symbol", HIGH)
+    start = len(run.tx)
+
+    def reserved_frame(gate=None, lead=0):
+        frame = rng.getrandbits(m.FRAME_BITS) & ~0x3F | rng.randrange(2, 64)
+        run.tx_frame(frame, gate, lead)
+
+    def data(gate=None, lead=0):
+        run.data(gate=gate, lead=lead, exact=True)
+
+    def empty():
+        return ("symbol", run.count("symbol"))
+
+    def discarded(beats, gate=None, lead=0):
+        frame = m.data_frame(rng.randrange(1 << m.INDEX_BITS), [rng.randrange(1024) for _ in range(m.SYMBOLS)])
+        words = m.frame_to_beats(frame)[:beats]
+        run.tx_beats([(word, k == 0) for k, word in enumerate(words)], gate, [lead] + [0] * (beats - 1))
+
+    # a reserved frame first on an empty path, the lead moving the data frame
+    # behind it through both slot parities
+    for lead in range(4):
+        reserved_frame(empty(), lead)
+        data()
+
+    # data, reserved, data
+    for lead in range(4):
+        data(empty(), lead)
+        reserved_frame()
+        data()
+
+    # a reserved frame after every 1 to 16 data frames at full rate
+    for spacing in (1, 2, 4, 8, 16):
+        gate = empty()
+        for _ in range(3):
+            for _ in range(spacing):
+                data(gate)
+                gate = None
+            reserved_frame()
+        for _ in range(spacing):
+            data()
+
+    # alternating, then runs of two and three reserved frames
+    gate = empty()
+    for _ in range(24):
+        reserved_frame(gate)
+        gate = None
+        data()
+    gate = empty()
+    for length in (2, 3, 2, 3):
+        data(gate)
+        gate = None
+        for _ in range(length):
+            reserved_frame()
+    data()
+
+    # a reserved first beat discards a data frame, on an empty path and in traffic
+    for beats, lead in ((2, 0), (3, 1), (2, 2), (3, 3)):
+        discarded(beats, empty(), lead)
+        reserved_frame()
+        for _ in range(3):
+            data()
+    for beats, ahead in ((2, 1), (3, 2), (2, 4), (3, 3)):
+        gate = empty()
+        for _ in range(ahead):
+            data(gate)
+            gate = None
+        discarded(beats)
+        reserved_frame()
+        for _ in range(4):
+            data()
+
+    run.mark(FLAG_READY, len(run.tx) - start, at=start)
+    return run
+
+
 def label_drain_episode(run, write, labels_for, background_samples=24):
     """A target 0 or 2 packet with a label frame half in; the decoder releases the rest
     of the frame only after 16 more LLR beats, so samples must keep flowing."""
@@ -1136,7 +1215,8 @@ def main():
     for name in os.listdir(OUT):
         if name.endswith(".hex"):
             os.remove(os.path.join(OUT, name))
-    runs = [workload(), backpressure("backpressure", 11), stalls(), config(), drains(), errors(), reset_run(), sequence_run()]
+    runs = [workload(), backpressure("backpressure", 11), stalls(), reserved(), config(), drains(), errors(),
+            reset_run(), sequence_run()]
     for run in runs:
         run.write()
 
