@@ -259,7 +259,7 @@ Release 1.4 judges power and drop at full rate and adds two M5 pairs to each eng
      - A spare flip-flop may join only a chain of the shortest length, and release 1.4's four chains of 787 flip-flops lie west of x = 177 um. 14 of the 47 spare flip-flops are more than 25 um from any of their links; ``spare_09_sdfh`` at (218.1, 14.6) is 102.5 um from the nearest, so a change would add about 200 um of scan wire.
      - medium
      - The stage stops and names the distance when the nearest link of a shortest chain is beyond the spares' reach of 25 um, as it does for cells. In release 1.4 the short chains stayed where the tree order cut them; release 2.0 chooses them by the spares' places (smd_slice specification, section Scan and test).
-     - A scratch change with ``spare_09_sdfh`` on release 1.4's layout stopped at 102.5 um (run 14). Release 2.0: the clock tree stage chooses which chains are the shorter ones so that every spare flip-flop has a flop of one within 25 um (9.4 um at most on release 2.0's layout), and the same scratch change joined chain 7 2.0 um away (run 17).
+     - A scratch change with ``spare_09_sdfh`` on release 1.4's layout stopped at 102.5 um (run 14). Release 2.0: the clock tree stage chooses which chains are the shorter ones so that every spare flip-flop has a flop of one within 25 um (9.4 um at most on release 2.0's layout), and the same scratch change joined chain 7 2.0 um away (run 17). Open in release 2.2: its 12,605 flip-flops leave three shorter chains, and ``spare_04_sdfh`` is 31.9 um from the nearest of them, so the metal-only stage refuses it (run 21).
    * - G2
      - The eastern VSS strap of each channel overlaps the inverse codebook below the row by 4 nm (37.188 to 37.308 um against the codebook's edge at 37.304 um in channel 0), and the grid generator cuts it from y = 15.1 to 59.4 um. It has 10 via stacks to M8 instead of 14 and misses the VSS stripe below the row, so only the western strap of each channel reaches it.
      - low

@@ -163,7 +163,7 @@ The block has full scan in 16 chains balanced within one flip-flop. Every clock 
 
 The place stage stitches the chains by location after a first global placement, so that placement and repair see a complete netlist. Once the clock tree stands, the clock tree stage stitches them again in the order of the tree. The flip-flops are taken leaf by leaf, depth first, with the nearest leaf or flip-flop next, and the order is cut into 16 equal chains that keep their ports and port buffers. A link between two flip-flops on one leaf buffer shares the whole clock path, so it meets hold at FF without a delay cell. A link between leaves sees the 5% early and late derates on the clock paths below their common buffer, and most such links need one or two delay cells.
 
-When the flip-flop count is not a multiple of 16, the chains differ by one, and a spare flip-flop may join only one of the shorter chains (section Spare cells). The stage therefore chooses which chains are the shorter ones: of every choice it takes one that leaves no spare flip-flop farther than the spares' reach of 25 um from a flip-flop of a shorter chain, and of those the one nearest to the farthest spare. It stops if no choice reaches every spare. With a count that 16 divides, every chain is of the shortest length.
+When the flip-flop count is not a multiple of 16, the chains differ by one, and a spare flip-flop may join only one of the shorter chains (section Spare cells). The stage therefore chooses which chains are the shorter ones: of every choice it takes one that leaves the fewest spare flip-flops farther than the spares' reach of 25 um from a flip-flop of a shorter chain, and of those the one nearest to the farthest spare. It names each spare flip-flop left beyond the reach, which the metal-only stage then refuses. Release 2.2 has 12,605 flip-flops, so only three chains are shorter, and no choice of three reaches every spare: ``spare_04_sdfh`` lies 31.9 um from the nearest flip-flop of one, and the other 47 within the reach. With a count that 16 divides, every chain is of the shortest length.
 
 Clocking
 --------

@@ -84,6 +84,12 @@ stalls         Source stalls of 41 to 90 cycles inside transmit and label frames
                and long output stalls that fill the transmit frame store. Last, 24 lone frames 4
                to 6 cycles apart, which reach every context at both slot parities, each with a
                latency of exactly 36 cycles.
+reserved       Data frames behind reserved frames (random kinds 2 to 63) with ``dsp_symbol_ready``    kinds 2-63
+               high and every beat taken at once: a reserved frame first on an empty path, one
+               between two data frames, one after every 1, 2, 4, 8 and 16 data frames, data and
+               reserved frames alternating, runs of two and three reserved frames, and a reserved
+               first beat that discards beats 0 to 1 or 0 to 2 of a data frame, on an empty path
+               and behind traffic. Each of the 203 data frames has a latency of exactly 36 cycles.
 config         Packets with traffic waiting: ``T[0][14]`` changed between two bursts and restored,   L1, L4, R1
                forward codebook writes while ``dsp_symbol`` is stalled mid-frame, an inverse
                codebook write with a label frame half in, priors and shift. Label-side drains run

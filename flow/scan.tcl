@@ -221,9 +221,9 @@ proc scan_stitch_by_leaves {chains} {
 }
 
 # Chain lengths in flops. With N = q * chains + r flops, r chains take q + 1
-# and the rest q. The short ones are those that leave no spare flip-flop
-# farther than ::scan_spare_reach_um from a flop of a short chain, and of
-# those the nearest for the farthest spare.
+# and the rest q. The short ones are those that leave the fewest spare
+# flip-flops farther than ::scan_spare_reach_um from a flop of a short chain,
+# and of those the nearest for the farthest spare.
 set ::scan_spare_reach_um 25.0
 
 proc scan_chain_lengths {flops chains} {
@@ -306,8 +306,15 @@ proc scan_chain_lengths {flops chains} {
   puts [format "scan: short chains %s of %d flops; farthest spare flop %.1f um from one of them, %d beyond %.0f um" \
     [join $chosen ", "] $short [expr {$chosen_worst / $dbu}] $chosen_misses \
     $::scan_spare_reach_um]
-  if {$chosen_misses} {
-    error "scan: $chosen_misses spare flip-flops have no flop of a short chain within $::scan_spare_reach_um um"
+
+  # With few short chains no choice may reach every spare. The metal-only
+  # stage refuses a spare flip-flop beyond the reach, so these are named.
+  foreach spare $spares row $near {
+    set distance [tcl::mathfunc::min {*}[lmap chain $chosen {lindex $row $chain}]]
+    if {$distance > $reach} {
+      puts [format "scan: %s is %.1f um from the nearest flop of a short chain, beyond the reach" \
+        [$spare getName] [expr {$distance / $dbu}]]
+    }
   }
   return $lengths
 }
