@@ -320,7 +320,7 @@ check-views-grade:
 # Two slices side by side: the LEF abstract and the final layout at the seam,
 # then the seam's timing by the models and flat. The hold bound is in tenths
 # of a ps, as the integration notes give it (section Port budgets).
-ABUTMENT_BOUND_PS ?= 619
+ABUTMENT_BOUND_PS ?= 524
 ABUTMENT_DEF ?= $(VIEWS_LAYOUT)/smd_slice.def
 
 check-abutment: $(VIEWS)

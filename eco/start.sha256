@@ -1,1 +1,1 @@
-5f6b73f294759fac163a949e5f3ac9b40c5987dadac1c62263b9c80740022a0e  smd_slice.def
+c9e315828c85faf87d017ab2b05a6f63a9bafdd15296976057f3806cc68768b6  smd_slice.def
