@@ -81,6 +81,12 @@ set setup_ends [expr {[failing_ends max slow] + [failing_ends max fast]}]
 set hold_ends [expr {[failing_ends min fast] + [failing_ends min slow]}]
 puts "eco: $setup_ends setup and $hold_ends hold ends fail"
 
+# Hold repair on global routes can put a weak delay cell ahead of a long net:
+# in release 2.2 an HB1xp67 drove two SRAMs' write data pins 27 fF away, with a
+# slew of 507 ps at SS. The route stage's repair_design comes before it.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical pins over their slew or capacitance limit"
+
 # Codeword halves that the router took across off M6 between the columns,
 # as the flow's gate measures them, are routed again on their own. The router
 # sent one such half of the first layout of release 1.4 through an engine
@@ -98,7 +104,7 @@ close $channel
 puts "eco: [llength $strays] codeword nets run across off M6"
 
 set drc_markers 0
-if {$setup_ends + $hold_ends + [llength $strays] > 0} {
+if {$setup_ends + $hold_ends + $electrical + [llength $strays] > 0} {
   # cells as they stand, so that the wires of changed ones can be taken up
   set before {}
   foreach inst [$block getInsts] {
@@ -115,6 +121,14 @@ if {$setup_ends + $hold_ends + [llength $strays] > 0} {
 
   remove_fillers
   global_route -start_incremental
+  if {$electrical > 0} {
+    unset_case_analysis [get_ports scan_enable]
+    repair_design
+    set_case_analysis 0 [get_ports scan_enable]
+    set setup_ends [expr {[failing_ends max slow] + [failing_ends max fast]}]
+    set hold_ends [expr {[failing_ends min fast] + [failing_ends min slow]}]
+    puts "eco: after repair_design $setup_ends setup and $hold_ends hold ends fail"
+  }
   if {$setup_ends > 0} {
     repair_timing -setup -setup_margin 2
   }
