@@ -1,1 +1,1 @@
-c9e315828c85faf87d017ab2b05a6f63a9bafdd15296976057f3806cc68768b6  smd_slice.def
+b1d5f69c08a3727eaa98a4776c242c8105d40e647ebcdb08f3f31b041e8ac1d9  smd_slice.def
