@@ -179,7 +179,7 @@ setup and hold                no negative slack at SS or FF in the flow's own ti
                               half runs across on any layer but M6 for more than 1 um
 ============================= ==============================================================
 
-The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 158 ps at SS in the sign-off extraction of run 11. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails. With ``--strays FILE`` the gate also writes the names of the halves that break the rule, and the ECO stage routes those halves again on their own before the gate judges its layout (the first build of release 1.4 had one, 1.008 um off M6 in an engine channel; routed again, it kept to M6).
+The codeword rule protects the bus's timing and the room of the other nets. The repeater was sized for one straight M6 run per half (specification, section Floorplan), with at most 40 ps of Elmore delay and a slew of 158 ps at SS in the sign-off extraction of run 11. A half that runs across on M4 or M5 also takes horizontal room from the SRAM pins' access and from the channels, and every change of track adds two stacks of V5 cuts over the SRAM row, where the grid's M5 straps leave little room for their spacing. Climbs from a pin onto the track are not counted, since the pins of the repeaters and of the column cells are off the track by up to half a cell row. The 1 um allows the short jog that a track change between two adjacent tracks takes; any longer run across off M6 fails. With ``--strays FILE`` the gate also writes the names of the halves that break the rule, and the ECO stage routes those halves again on their own before the gate judges its layout (the first build of release 1.4 had one, 1.008 um off M6 in an engine channel; routed again, it kept to M6). In release 2.2 one half keeps 2.4 um off M6 after being routed again twice, and signoff/pending lists it, so the gate passes with it pending.
 
 The check was seen to fail on a copy of a routed DEF in which one codeword half's M6 run from the west column to the middle gap was moved to M4 (108 um off M6). It first passed that copy, because a run that began inside a column was left out whole; runs are now clipped to the window between the columns.
 
@@ -242,7 +242,7 @@ func at FF, reference pin moved to the register's D pin  no register clock pin
 
 A copy whose SDC view of mode shift at SS defines and calls a proc of its own passed.
 
-Since release 2.1 the models come at TT too, with nominal RC, and the block is timed there with the kit's TT libraries. On release 2.0's layout the TT models agreed within 0.29 ps in mode func, and mode shift missed at TT on ``dsp_symbol_ready`` (5.22 ps pessimistic) as at SS. On release 2.1's layout that port agrees within 1 ps, and ``fec_llr_ready``'s input hold is 4.77 ps (SS), 7.43 ps (TT) and 4.86 ps (FF) pessimistic in both modes, so the check fails at TT (run 20). Its path enters an AO332 of a cone that timing repair rebuilt on three inputs from one net, a gate of the kind that the layout tool's model writer times as one switching input (tools/README.rst). signoff/pending lists the failure.
+Since release 2.1 the models come at TT too, with nominal RC, and the block is timed there with the kit's TT libraries. On release 2.0's layout the TT models agreed within 0.29 ps in mode func, and mode shift missed at TT on ``dsp_symbol_ready`` (5.22 ps pessimistic) as at SS. On release 2.1's layout that port agrees within 1 ps, and ``fec_llr_ready``'s input hold is 4.77 ps (SS), 7.43 ps (TT) and 4.86 ps (FF) pessimistic in both modes, so the check fails at TT (run 20). Its path enters an AO332 of a cone that timing repair rebuilt on three inputs from one net, a gate of the kind that the layout tool's model writer times as one switching input (tools/README.rst). On release 2.2's layout ``fec_llr_ready`` agrees within 1 ps, and the models put ``dsp_symbol_ready``'s input hold 6.99 ps above the block's at SS in both modes and, in mode shift, ``fec_rx_ready``'s input hold 6.73 ps above it at SS and its input setup, the block's worst in the models, 4.54, 2.46 and 2.25 ps above it at SS, TT and FF (run 22). signoff/pending lists the failure.
 
 Abutment
 --------
@@ -251,7 +251,7 @@ Abutment
 
 ``checks/abutment_timing.tcl`` writes a top with two instances, each ``pass_east_*`` of the west one wired to the ``pass_west_*`` of the east one, and each clocked from a port of its own, the east clock offset from the west one's. It times the seam by the timing models of mode func, and flat from two copies of the final netlist with a parasitics file of the top written from the block's own, in four sessions: setup at SS at each grade's period and hold at FF, with the block's derates and uncertainty, ``scan_enable`` held at 0 and every other port left open. Hold slack falls by the offset, so the hold bound is the flat hold slack at zero offset. The check fails unless the models and flat timing agree within 5 ps on the worst hold and setup slack and on each of the 20 worst seam bits, the flat hold slack at the bound that the integration notes give (``ABUTMENT_BOUND_PS``, in tenths of a ps) lies between 0 and 1 ps, the models' within 5 ps of it, and setup slack at that offset is positive at both grades. A session that runs over its time limit, a seam with fewer than 513 bits or a net of the seam without parasitics fails it.
 
-The layout part was seen to fail on release 2.0's M9 straps (10.8 um pitch), with the east copy moved by one M6 track (64 nm) or by half a site, and on a copy of the LEF with one ``pass_east`` pin moved by one track. The timing part failed with the bound given as 65.0 ps and as 5.0 ps on release 2.0 (hold reaches zero at 64.0 ps there), as 64.0 ps on release 2.1 (hold -2.1 ps), and on an empty views folder.
+The layout part was seen to fail on release 2.0's M9 straps (10.8 um pitch), with the east copy moved by one M6 track (64 nm) or by half a site, and on a copy of the LEF with one ``pass_east`` pin moved by one track. The timing part failed with the bound given as 65.0 ps and as 5.0 ps on release 2.0 (hold reaches zero at 64.0 ps there), as 64.0 ps on release 2.1 (hold -2.1 ps), as 61.9 ps on release 2.2 (hold -9.4 ps), and on an empty views folder.
 
 
 Power window

@@ -392,17 +392,17 @@ A plan for a second level, a row of three abutted slices signed off as a top wit
      - A top signed off with the same sign-off command takes the slice as a hardened block and needs its model at every corner of the kit, SS, TT and FF, but the views gave SS and FF only, so the top's timing, power and drop stop before they run.
      - high
      - Timing models at TT with nominal RC for modes func and shift, each written in a session of its own, committed under views/.
-     - ``rebuilt`` holds the six models in both configurations (run 20); the views readback at TT passes mode func on release 2.0's layout (0.29 ps) and fails on release 2.1's at one port in both modes, ``fec_llr_ready`` 7.43 ps pessimistic, which signoff/pending lists (runs 19 and 20).
+     - ``rebuilt`` holds the six models in both configurations (run 20); the views readback at TT passes mode func on release 2.0's layout (0.29 ps) and fails on release 2.1's at one port in both modes, ``fec_llr_ready`` 7.43 ps pessimistic (runs 19 and 20). On release 2.2's views TT passes mode func and fails mode shift on ``fec_rx_ready``'s worst input setup (2.46 ps over the worst, tolerance 1 ps), which signoff/pending lists with the misses at SS (run 22).
    * - H2
      - Nothing checks the seam: slices abut pin to pin, sign-off's DRC never sees two slices side by side, and a top's draw of windows would hardly pick a seam window.
      - high
      - ``make check-abutment`` on the LEF abstract and the final layout (pins, covers, supply ends, M9 pitch, facing shapes, rows) and on the seam's timing. It found the M9 straps of release 2.0 out of pitch across the seam, and release 2.1 puts them every 11.664 um.
-     - The abutment check: failed on release 2.0's M9 straps and on copies moved by one track or half a site, passed on release 2.1 (runs 19 and 20).
+     - The abutment check: failed on release 2.0's M9 straps and on copies moved by one track or half a site, passed on releases 2.1 and 2.2 (runs 19, 20 and 22).
    * - H3
      - A top with no registers of its own cannot count port budgets from the mean register arrival, and falls back to the ideal clock edge, 338 ps from the block's insertion delay at SS.
      - medium
      - None in the slice. The integration notes give the mean register arrival from the ``clk`` pin at each corner, and the abutment bound counted from the ``clk`` pins.
-     - The seam timing by the models and flat, which agree within 0.6 ps; the bound is 61.9 ps on release 2.1 (64.0 ps on release 2.0, where the notes had given 19.9 ps against the mean).
+     - The seam timing by the models and flat, which agree within 0.6 ps; the bound is 52.4 ps on release 2.2 (61.9 ps on release 2.1, 64.0 ps on release 2.0, where the notes had given 19.9 ps against the mean).
    * - H4
      - Both grades share the top name and the GDS, so a level check that looks for the block's own passing run could rest on the other grade's run.
      - medium
@@ -412,4 +412,29 @@ A plan for a second level, a row of three abutted slices signed off as a top wit
      - Chains of 788 and 789 flip-flops joined in order across three slices differ by three flip-flops.
      - low
      - Withdrawn with the row; the integration notes say which chains are one flip-flop longer, so that a top can join them crosswise.
-     - The scan check's chain list of release 2.1: chains 1, 5, 7, 9, 10, 12, 14 and 15 hold 789 flip-flops, the others 788.
+     - The scan check's chain list of release 2.2: chains 7, 10 and 13 hold 787 flip-flops, the others 788.
+
+Reserved frames out of the store
+--------------------------------
+
+Release 2.2's change to tx_frame_in, which keeps a reserved frame out of the transmit frame store, was read against the interface document and the specification by a reviewer with no part in it, with the reviewer's own directed runs and a monitor bound to the store that checked its count, pointers, dispatch marks and context cancels in every cycle. The reviewer worked a reserved first beat that discards a dispatched data frame at both slot parities and every context pair, one that discards a frame not yet dispatched or a packet, a reserved frame cut by a data or packet first beat, a nearly full store, a discard in the cycle that frees the head, reset inside a reserved frame, and random mixes under output backpressure. Every run passed and the monitor saw no violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - A reserved first beat that discards an open frame blocks every dispatch in its cycle, so an older frame whose wait for a packet, the root words or a context ends in that cycle goes one cycle later (its ``frame_done`` one cycle later in the reviewer's run).
+     - low
+     - None in the RTL: a restart has blocked dispatch in its cycle the same way since release 1.0, and narrowing the term to the discarded entry would add a 12-bit compare to the dispatch path, which keeps 33.4 ps at 666 ps. The interface document states the cycle.
+     - The reviewer's directed run, not kept; the bench's exact-latency frames are never behind a waiting frame.
+   * - X2
+     - "Starts a new one in its store entry" reads wrong when the open frame is itself reserved and has no entry, and "ready is not lowered for it" disagrees with ``fec_tx_ready`` falling every other cycle with one entry free.
+     - low
+     - Both sentences of the interface document's section Frame assembly say what happens.
+     - Reading.

@@ -33,21 +33,21 @@ SRAMs, clock gates and the reset registers sit behind the wrappers ``sram_256x12
 Planned size
 ------------
 
-The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of releases 2.0 and 2.1 holds 46,816 cells and 12,616 registers (release 1.4: 46,435 and 12,604), and the placed block holds the cells below (run 20 in runs/, the release run of release 2.1; runs 18 and 15 of releases 2.0 and 1.4 beside it). Fill and decap cells are not counted.
+The requirement's figure of about 80,000 placed instances was an estimate made before synthesis. With ``LANES = 4``, which the 16 SRAMs and the port widths follow from, the synthesized netlist of release 2.2 holds 46,812 cells and 12,605 registers (releases 2.0 and 2.1: 46,816 and 12,616), and the placed block holds the cells below (run 22 in runs/, the release run of release 2.2; runs 20 and 18 of releases 2.1 and 2.0 beside it). Fill and decap cells are not counted.
 
 =================================================== ======== ======== ========
-cells                                               run 20   run 18   run 15
+cells                                               run 22   run 20   run 18
 =================================================== ======== ======== ========
-logic, from synthesis and its remapping by repair   47,451   47,829   46,403
-repair buffers                                      3,763    3,818    3,703
-port buffers                                        1,320    596      1,380
-hold delay cells                                    3,432    4,364    3,930
-clock tree buffers                                  1,957    1,758    1,982
+logic, from synthesis and its remapping by repair   47,512   47,451   47,829
+repair buffers                                      4,004    3,763    3,818
+port buffers                                        1,022    1,320    596
+hold delay cells                                    5,268    3,432    4,364
+clock tree buffers                                  2,085    1,957    1,758
 codeword repeaters                                  512      512      512
-spare cells                                         672      672      658
+spare cells                                         672      672      672
 taps and end caps                                   9,711    9,711    9,711
 SRAM macros                                         16       16       16
-placed in all                                       68,834   69,276   68,295
+placed in all                                       70,802   68,834   69,276
 =================================================== ======== ======== ========
 
 Release 1.3's metal-only ECO (run 13) changed no cell of run 11. The flow's final reports give the same split in ``STAGE_size.txt``. The sign-off configuration's planned size is the locked one, twice the estimate, and bounds the synthesized netlist.
@@ -62,7 +62,7 @@ tx_frame_in registers each ``fec_tx`` beat and writes it into a store of 12 fram
 
 Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, a replacement frame one cycle later, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
 
-A first beat that arrives while beat 1, 2 or 3 is due discards the open frame, and the new frame takes its entry. A new frame of a reserved kind frees the entry instead. If the discarded frame was already dispatched, its context is cleared and the round robin position does not move, so the next data frame goes to the same context. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
+A first beat that arrives while beat 1, 2 or 3 is due discards the open frame, and the new frame takes its entry. A new frame of a reserved kind frees the entry instead. If the discarded frame was already dispatched, its context is cleared and the round robin position does not move, so the next data frame goes to the same context. No frame is dispatched in the cycle of a discard. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
 
 Shell recursion
 ^^^^^^^^^^^^^^^
