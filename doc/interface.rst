@@ -239,7 +239,7 @@ Each stream carries one beat per cycle when its source is valid and its sink rea
 - ``fec_label_ready`` depends on the space of the label frame store (8 frames) and on a configuration drain. It is high while beat 1 or 2 of an open frame is due, except in the cycle after a first beat taken while beat 3 was due. While beat 3 of a frame that takes the store's last entry is due, it can be low in every other cycle, as during a drain (section Label port during a drain).
 - ``dsp_sample_ready`` depends on the demapper stall, which follows ``fec_llr_ready`` one cycle late, and on a configuration drain.
 
-Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles when its four beats are taken in consecutive cycles, with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame whose later beats come late leaves 39 cycles after its beat 0, but no sooner than 7 cycles after its beat 3. A frame that replaces a discarded data frame or packet leaves one cycle later, and so does each data frame that follows it on ``fec_tx`` with no idle cycle or reserved frame between. A frame behind a packet waits until the packet has been written. Frames of a reserved kind delay no other frame, but any first beat that discards an open frame holds back by one cycle the dispatch of an older frame that could leave in that cycle. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
+Transmit latency, from the handshake of a data frame's beat 3 to the handshake of its last symbol beat, is 36 cycles when its four beats are taken in consecutive cycles, with ``dsp_symbol_ready`` high and no configuration packet ahead of the frame in the transmit frame store. A frame whose later beats come late leaves 39 cycles after its beat 0, but no sooner than 7 cycles after its beat 3. A frame that replaces a discarded data frame or packet leaves one cycle later, and so does each data frame that follows it on ``fec_tx`` with no idle cycle, reserved frame or stray beat (a beat without the flag while no frame is open) between. A frame behind a packet waits until the packet has been written. Frames of a reserved kind delay no other frame, but any first beat that discards an open frame holds back by one cycle the dispatch of an older frame that could leave in that cycle. Every frame sees the same latency in sustained traffic, so the symbol stream has no gaps.
 
 Receive latency, from the handshake of a sample beat on ``dsp_sample`` to the handshake of its LLR beat on ``fec_llr``, is 9 cycles with ``fec_llr_ready`` high. LLR beats leave in the order of their sample beats, and ``fec_llr_ready`` low holds the demapper without dropping a beat.
 

@@ -60,7 +60,7 @@ Frame store and dispatch
 
 tx_frame_in registers each ``fec_tx`` beat and writes it into a store of 12 frame entries. An entry is taken at beat 0 of a data frame or configuration packet and freed once the last beat of the frame has been issued to the symbol lanes, or once the packet has been handled. A frame of a reserved kind takes no entry. The frame assembly takes its beats and drops them, so it never stands in the dispatch order and no frame behind it waits for it. ``fec_tx_ready`` depends only on free entries, never on the state of an engine.
 
-Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, a replacement frame one cycle later, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
+Data frames go to the eight engine contexts in round robin order: frame ``f`` goes to engine ``f mod 4``, context A for even ``f div 4`` and B for odd. A frame is dispatched in the cycle after its beat 0 is registered, a frame that replaces a data frame or packet one cycle later, when its context is free. The context loads the 26-bit shell index, and its first decision follows at its next slot. Beats 1 to 3 stay in the store, and the frame's result is not released before beat 3 is in (design review L2).
 
 A first beat that arrives while beat 1, 2 or 3 is due discards the open frame, and the new frame takes its entry. A new frame of a reserved kind frees the entry instead. If the discarded frame was already dispatched, its context is cleared and the round robin position does not move, so the next data frame goes to the same context. No frame is dispatched in the cycle of a discard. Its first decision uses the engine's root word (below), so no table read of the discarded frame can reach it.
 
