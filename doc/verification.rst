@@ -361,7 +361,19 @@ Release 2.1 changes no RTL, constraint or testbench file. Its layout is new (the
 Release 2.2
 -----------
 
-Release 2.2 keeps a ``fec_tx`` frame of a reserved kind out of the transmit frame store (smd_slice specification, section Frame store and dispatch), and adds the ``reserved`` run, written from the interface document. The run fails on release 2.1's RTL at its first marked frame (37 cycles where 36 are due), and with the error limit raised its frames behind reserved frames take 66 to 126 cycles and ``fec_tx`` stops taking beats at once once the store fills. On release 2.2's RTL all ten runs pass, with every one of the run's 203 marked frames at 36 cycles. The runs reach 100% of the lines (670 of 670) and of the branches (247 of 247). The default draw of mutants gave 30 of 30 and 20 of 20; the ``reserved`` run caught six of them, among them the inverted ``keep`` term of a discarding first beat. The draws of seeds 1 to 4 were not run for this release. The SRAM models are the specification's, which hold the read word until the macro's next clock edge (section SRAM read window), and every run passes with them.
+Release 2.2 keeps a ``fec_tx`` frame of a reserved kind out of the transmit frame store (smd_slice specification, section Frame store and dispatch), and adds the ``reserved`` run, written from the interface document. The run fails on release 2.1's RTL at its first marked frame (37 cycles where 36 are due), and with the error limit raised its frames behind reserved frames take 66 to 126 cycles and ``fec_tx`` stops taking beats at once once the store fills. On release 2.2's RTL all ten runs pass, with every one of the run's 203 marked frames at 36 cycles. The runs reach 100% of the lines (670 of 670) and of the branches (247 of 247). The default draw of mutants gave 30 of 30 and 20 of 20; the ``reserved`` run caught six of them, among them the inverted ``keep`` term of a discarding first beat. The draws of seeds 1 to 4 were run on the same RTL after the release:
+
+======= ============= =============
+draw    all modules   control logic
+======= ============= =============
+default 30 of 30      20 of 20
+1       30 of 30      19 of 20
+2       27 of 30      19 of 20
+3       28 of 30      20 of 20
+4       30 of 30      20 of 20
+======= ============= =============
+
+Every survivor is one listed in section Coverage and mutants: ``roots_ready`` (draws 1 and 2), ``engine_idle`` (2 and 3), the SRAM write data bit and the part-select offset (2), and the header gate on the inverted clock (3). The slot gate mutant of ``tx_frame_in`` that survived draw 3 since release 1.3 is no longer drawn, because the draw follows the text of each expression and the unit's frame assembly was rewritten. The SRAM models are the specification's, which hold the read word until the macro's next clock edge (section SRAM read window), and every run passes with them.
 
 Running
 -------

@@ -46,4 +46,21 @@ wire length                               600,588 um       619,618 um       same
 
 The worst VDD drop now lies at the clock tree's root buffer in the middle of the south edge. The hold delay cells grew from 3,432 to 5,268 with the new layout, and the repair buffers from 3,763 to 4,004. Whole-run power on the same DEF (``--only power,ir`` with the whole-run configurations, on the working checkout's build) is 60.7 mW with a drop of 1.81% / 1.40% at 709 ps and 64.5 mW with 1.93% / 1.49% at 666 ps.
 
-Not run for this release: the DRC draws of seeds 1 to 4 (the default draw passed at both grades) and the mutant draws of seeds 1 to 4 (the default draw passed).
+Further draws
+-------------
+
+After the release, the sign-off command ran the DRC draws of ``--seed`` 1 to 4 on the release run's GDS (its build, at 709 ps, each with its own ``--out``) and the mutant draws of seeds 1 to 4 on the release RTL. Every DRC draw passed with no judged marker (750 to 779 s each). ``flow/drc_windows.py`` maps the windows of the five draws (runs/drc_windows_2_2.txt):
+
+======== ======= ==================== ==============
+draw     windows not in earlier draws in all so far
+======== ======= ==================== ==============
+default  77      77                   77
+seed 1   77      51                   128
+seed 2   77      34                   162
+seed 3   77      31                   193
+seed 4   77      17                   210
+======== ======= ==================== ==============
+
+210 of the 384 windows (54.7%) were checked. Of the 174 left, 6 are in the north band (of 24), 114 in the SRAM row (of 216) and 54 in the lane columns (of 144).
+
+The mutant draws gave 30 of 30 and 19 of 20 (seed 1), 27 of 30 and 19 of 20 (seed 2), 28 of 30 and 20 of 20 (seed 3) and 30 of 30 and 20 of 20 (seed 4), each above the bars. Every survivor is one that the verification document lists with its reason (section Coverage and mutants).

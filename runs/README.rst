@@ -32,4 +32,4 @@ run   commit  stage     WNS       TNS       hold WNS overflow  DRC     area     
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by fan-out, before any repair. Placement slack uses ideal clocks and wires estimated from placement. Run 03's figures are the sign-off command's, with extracted parasitics, and its DRC count is the markers that the kit's deck judges (the router itself left none). Run 04's WNS is the shell recursion alone.
 
-The pictures placed.png and routed.png are the flow's own pictures, reduced as ``make pictures`` does. metal_eco.png, made the same way on release 1.3's build, shows the nets that run 13's metal-only ECO added or routed again. drop_1_3.png and drop_1_4.png are the drop maps at full rate of releases 1.3 and 1.4, VDD left and VSS right, drawn by ``make ir-report`` and reduced. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of the release commit, before the release run, which compares its figures with it; since release 2.0 it holds the rows of both grades. Runs 06 to 09, 11, 13 and 15 are clean clones built into empty folders. Run 07 is the release run of release 1.0, run 09 that of release 1.1, run 11 that of release 1.2, run 13 that of release 1.3 and run 15 that of release 1.4, each at the release bar. For run 13 the ``--record`` run came after the release run, on the same build, so the release run compared its figures with release 1.2's rows. Runs 08 and 09 start from the release 1.0 layout and run the functional ECO on it. Run 10 is the power breakdown of run 09 and two trial layouts of release 1.2's measures, judged by the sign-off command's power and slack checks alone; its row gives trial B, whose measures run 11 keeps with release 1.1's pins. runs/port_moves_1_1_to_1_2.tsv, port_moves_1_2_to_1_3.tsv and port_moves_1_3_to_1_4.tsv, written by flow/port_moves.py, list the port figures of mode func that moved by more than 2 ps from one release to the next. Run 12 is the development of release 1.3's metal-only ECO on a working checkout; its slack is the flow's own. Run 14 is the development of release 1.4's grid on a working checkout, and its row is the ``--record`` run on its second layout. Run 15 is that layout with one codeword half routed again by the eco stage. Runs 16 to 18 are release 2.0, whose layout is closed at 666 ps and signed off at 709 and 666 ps; their slack is at 666 ps. Run 16 times release 1.4's layout at 666 ps for the cause (its row is OpenSTA's in the flow's session on a rebuild of ``e784e58``), run 17 is the development on a working checkout, its row the flow's own figures of the release layout, and run 18 the release run of release 2.0, with sign-off's figures at 666 ps (at 709 ps the setup slack is +48.8 ps). runs/port_moves_1_4_to_2_0.tsv lists the port figures that moved from release 1.4 to 2.0. Run 19 reads release 2.0's layout as a top would take it, and its row is the scratch metal-only change on the recursion at 666 ps: the own check's decision half on engine 1, with the router's markers of the incremental route. Run 20 is the release run of release 2.1, with sign-off's figures at 666 ps (at 709 ps the setup slack is +51.2 ps); runs/port_moves_2_0_to_2_1.tsv lists the port figures that moved from release 2.0 to 2.1, and runs/drc_windows_2_1.txt, written by flow/drc_windows.py, maps the windows that five draws of the sign-off deck checked on its GDS. Run 21 is the development of release 2.2 on a working checkout, its row the flow's own figures at 666 ps; it also rebuilt release 2.1 from its commit in a second folder for the comparison. Run 22 is the release run of release 2.2, with sign-off's figures at 666 ps (at 709 ps the setup slack is +54.0 ps); runs/port_moves_2_1_to_2_2.tsv lists the port figures that moved from release 2.1 to 2.2, at SS, TT and FF. The pictures placed.png and routed.png are those of release 2.2's layout, drawn from the working checkout's build.
+The pictures placed.png and routed.png are the flow's own pictures, reduced as ``make pictures`` does. metal_eco.png, made the same way on release 1.3's build, shows the nets that run 13's metal-only ECO added or routed again. drop_1_3.png and drop_1_4.png are the drop maps at full rate of releases 1.3 and 1.4, VDD left and VSS right, drawn by ``make ir-report`` and reduced. runs/signoff.csv is written by the sign-off command's ``--record`` run on the build of the release commit, before the release run, which compares its figures with it; since release 2.0 it holds the rows of both grades. Runs 06 to 09, 11, 13 and 15 are clean clones built into empty folders. Run 07 is the release run of release 1.0, run 09 that of release 1.1, run 11 that of release 1.2, run 13 that of release 1.3 and run 15 that of release 1.4, each at the release bar. For run 13 the ``--record`` run came after the release run, on the same build, so the release run compared its figures with release 1.2's rows. Runs 08 and 09 start from the release 1.0 layout and run the functional ECO on it. Run 10 is the power breakdown of run 09 and two trial layouts of release 1.2's measures, judged by the sign-off command's power and slack checks alone; its row gives trial B, whose measures run 11 keeps with release 1.1's pins. runs/port_moves_1_1_to_1_2.tsv, port_moves_1_2_to_1_3.tsv and port_moves_1_3_to_1_4.tsv, written by flow/port_moves.py, list the port figures of mode func that moved by more than 2 ps from one release to the next. Run 12 is the development of release 1.3's metal-only ECO on a working checkout; its slack is the flow's own. Run 14 is the development of release 1.4's grid on a working checkout, and its row is the ``--record`` run on its second layout. Run 15 is that layout with one codeword half routed again by the eco stage. Runs 16 to 18 are release 2.0, whose layout is closed at 666 ps and signed off at 709 and 666 ps; their slack is at 666 ps. Run 16 times release 1.4's layout at 666 ps for the cause (its row is OpenSTA's in the flow's session on a rebuild of ``e784e58``), run 17 is the development on a working checkout, its row the flow's own figures of the release layout, and run 18 the release run of release 2.0, with sign-off's figures at 666 ps (at 709 ps the setup slack is +48.8 ps). runs/port_moves_1_4_to_2_0.tsv lists the port figures that moved from release 1.4 to 2.0. Run 19 reads release 2.0's layout as a top would take it, and its row is the scratch metal-only change on the recursion at 666 ps: the own check's decision half on engine 1, with the router's markers of the incremental route. Run 20 is the release run of release 2.1, with sign-off's figures at 666 ps (at 709 ps the setup slack is +51.2 ps); runs/port_moves_2_0_to_2_1.tsv lists the port figures that moved from release 2.0 to 2.1, and runs/drc_windows_2_1.txt, written by flow/drc_windows.py, maps the windows that five draws of the sign-off deck checked on its GDS. Run 21 is the development of release 2.2 on a working checkout, its row the flow's own figures at 666 ps; it also rebuilt release 2.1 from its commit in a second folder for the comparison. Run 22 is the release run of release 2.2, with sign-off's figures at 666 ps (at 709 ps the setup slack is +54.0 ps); runs/port_moves_2_1_to_2_2.tsv lists the port figures that moved from release 2.1 to 2.2, at SS, TT and FF. runs/drc_windows_2_2.txt maps the windows that five draws of the sign-off deck checked on its GDS, run after the release on the release run's build. The pictures placed.png and routed.png are those of release 2.2's layout, drawn from the working checkout's build.
